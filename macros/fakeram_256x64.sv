@@ -1,0 +1,24 @@
+// fakeram_256x64 simulation model
+
+module fakeram_256x64 (
+    output logic [63:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+    logic [63:0] memory [0:255];
+
+    // Write replaces the word; read data holds during a write or an idle cycle
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

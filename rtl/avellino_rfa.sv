@@ -54,6 +54,7 @@ module avellino_rfa #(
 );
 
     logic        core_reset;
+    logic        port_enable;
 
     logic        epoch_cmd_valid;
     logic        epoch_cmd_op;
@@ -85,13 +86,15 @@ module avellino_rfa #(
     rfa_reset_sync u_core_reset (
         .clk        (clk),
         .reset_n    (rst_n),
-        .reset      (core_reset)
+        .reset       (core_reset),
+        .port_enable (port_enable)
     );
 
     // Release side
     rfa_fence u_fence (
         .clk             (clk),
         .core_reset      (core_reset),
+        .port_enable     (port_enable),
         .scan_en         (scan_en),
         .fn_cmd_valid    (fn_cmd_valid),
         .fn_cmd_ready    (fn_cmd_ready),
@@ -133,6 +136,7 @@ module avellino_rfa #(
     ) u_filter (
         .clk               (clk),
         .core_reset        (core_reset),
+        .port_enable       (port_enable),
         .scan_en           (scan_en),
         .cfg_seed          (cfg_seed),
         .cfg_filter_enable (cfg_filter_enable),

@@ -23,6 +23,9 @@ module rfa_apb_slave (
     input  logic        core_reset
 );
 
+    logic pready_register;
+    logic pslverr_register;
+
     typedef enum logic [1:0] {
         IDLE,
         PENDING,
@@ -128,14 +131,18 @@ module rfa_apb_slave (
     // Drive the bus response
     always_ff @(posedge pclk) begin
         if (apb_reset) begin
-            apb_pready <= 1'b0;
-            apb_pslverr <= 1'b0;
+            pready_register <= 1'b0;
+            pslverr_register <= 1'b0;
             apb_prdata <= '0;
         end else begin
-            apb_pready <= respond;
-            apb_pslverr <= respond_error;
+            pready_register <= respond;
+            pslverr_register <= respond_error;
             apb_prdata <= response_data & {32{respond & ~respond_error & ~request_write}};
         end
     end
+
+    // Hold the response off while the APB side is in reset
+    assign apb_pready = pready_register & ~apb_reset;
+    assign apb_pslverr = pslverr_register & ~apb_reset;
 
 endmodule

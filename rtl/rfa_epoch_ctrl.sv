@@ -27,6 +27,7 @@ module rfa_epoch_ctrl (
     input  logic       sweep_busy,
 
     output logic       current_epoch,
+    output logic       next_epoch,
     output logic       lookup_epoch,
     output logic       lookup_all_hit,
     output logic       lookup_allow,
@@ -75,6 +76,7 @@ module rfa_epoch_ctrl (
     assign walk_end_command = accept & ~epoch_cmd_op;
 
     assign retired_epoch = ~current_epoch;
+    assign next_epoch = current_epoch ^ flip;
     assign sweep_done = ~sweep_start & ~sweep_busy;
 
     // Compute the next state

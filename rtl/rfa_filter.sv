@@ -64,6 +64,7 @@ module rfa_filter #(
 
     // Epoch control
     logic         current_epoch;
+    logic         next_epoch;
     logic         lookup_epoch;
     logic         lookup_all_hit;
     logic         lookup_allow;
@@ -101,6 +102,7 @@ module rfa_filter #(
         .sweep_epoch       (sweep_epoch),
         .sweep_busy        (sweep_busy),
         .current_epoch     (current_epoch),
+        .next_epoch        (next_epoch),
         .lookup_epoch      (lookup_epoch),
         .lookup_all_hit    (lookup_all_hit),
         .lookup_allow      (lookup_allow),
@@ -222,7 +224,8 @@ module rfa_filter #(
         logic        advance;
         logic        pop;
 
-        // The entry keeps the epoch that was current at its acceptance edge
+        // Tag the entry with the epoch that is current after its acceptance edge, so that a notice
+        // taken at the edge at which an ACQUIRE flips the epoch already goes to the new one.
         rfa_lane_input u_input (
             .clk          (clk),
             .core_reset   (core_reset),
@@ -231,7 +234,7 @@ module rfa_filter #(
             .in_valid     (ln_notice_valid[lane]),
             .in_ready     (ln_notice_ready[lane]),
             .in_address   (ln_notice_addr[40*lane +: 40]),
-            .in_tag       (current_epoch),
+            .in_tag       (next_epoch),
             .accept       (notice_accept[lane]),
             .mark         (1'b0),
             .pop          (pop),

@@ -2,7 +2,7 @@ include = "signoff/avellino_rfa.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/avellino_rfa/base/1_synth.v"
+synth = "build/flow/results/asap7/avellino_rfa/base/1_2_yosys.v"
 odb = "build/flow/final/avellino_rfa.odb"
 gds = "build/flow/final/avellino_rfa.gds"
 

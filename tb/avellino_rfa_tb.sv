@@ -1,0 +1,2190 @@
+// avellino_rfa testbench
+`timescale 1ns/1ps
+
+module avellino_rfa_tb;
+
+    localparam real PCLK_PERIOD_NS    = 10.0;
+    localparam real PCLK_START_NS     = 3.217;
+    localparam real CLK_START_NS      = 0.403;
+    localparam real CORE_RESET_MIN_NS = 44.5;
+    localparam real APB_RESET_MIN_NS  = 40.0;
+    localparam int  APB_TIMEOUT       = 200;
+
+    localparam int OP_RELEASE  = 0;
+    localparam int OP_ACQUIRE  = 1;
+    localparam int OP_WALK_END = 2;
+    localparam int OP_RESERVED = 3;
+
+    localparam logic [11:0] ADDR_CTRL        = 12'h000;
+    localparam logic [11:0] ADDR_STATUS      = 12'h004;
+    localparam logic [11:0] ADDR_SEED_LO     = 12'h008;
+    localparam logic [11:0] ADDR_SEED_HI     = 12'h00C;
+    localparam logic [11:0] ADDR_CNT_RELEASE = 12'h010;
+    localparam logic [11:0] ADDR_CNT_ACQUIRE = 12'h014;
+    localparam logic [11:0] ADDR_CNT_NOTICE  = 12'h018;
+    localparam logic [11:0] ADDR_CNT_LOOKUP  = 12'h01C;
+    localparam logic [11:0] ADDR_CNT_INVAL   = 12'h020;
+    localparam logic [11:0] ADDR_CNT_ERROR   = 12'h024;
+
+    localparam logic [31:0] CTRL_FILTER_EN = 32'h1;
+    localparam logic [31:0] CTRL_COUNT_EN  = 32'h2;
+
+    typedef struct {
+        int op;
+        int tag;
+        int ctx;
+        int scope;
+    } command_t;
+
+    typedef struct {
+        int ctx;
+        int scope;
+    } tap_t;
+
+    typedef struct {
+        logic [39:0] addr;
+        int unsigned accept_edge;
+    } notice_record_t;
+
+    // Clocks and resets
+    real         period_ns;
+    int          period_ps;
+    real         drive_delay_ns;
+    real         sample_delay_ns;
+    logic        clk;
+    logic        pclk;
+    logic        rst_n;
+    logic        presetn;
+
+    // Design ports
+    logic [3:0]   l2_lookup_valid;
+    logic [3:0]   l2_lookup_ready;
+    logic [159:0] l2_lookup_addr;
+    logic [3:0]   l2_inval_valid;
+    logic [3:0]   l2_inval_ready;
+    logic [159:0] l2_inval_addr;
+    logic         fn_cmd_valid;
+    logic         fn_cmd_ready;
+    logic [1:0]   fn_cmd_op;
+    logic [7:0]   fn_cmd_tag;
+    logic [5:0]   fn_cmd_ctx;
+    logic [1:0]   fn_cmd_scope;
+    logic         fn_cpl_valid;
+    logic         fn_cpl_ready;
+    logic [1:0]   fn_cpl_op;
+    logic [7:0]   fn_cpl_tag;
+    logic         fn_cpl_err;
+    logic         fn_online;
+    logic         fn_wtap_valid;
+    logic [5:0]   fn_wtap_ctx;
+    logic [1:0]   fn_wtap_scope;
+    logic [1:0]   ln_notice_valid;
+    logic [1:0]   ln_notice_ready;
+    logic [79:0]  ln_notice_addr;
+    logic         ln_ack_valid;
+    logic [5:0]   ln_ack_ctx;
+    logic [1:0]   ln_ack_scope;
+    logic [3:0]   ln_ack_count;
+    logic         apb_psel;
+    logic         apb_penable;
+    logic         apb_pwrite;
+    logic [11:0]  apb_paddr;
+    logic [31:0]  apb_pwdata;
+    logic [31:0]  apb_prdata;
+    logic         apb_pready;
+    logic         apb_pslverr;
+    logic         scan_en;
+    logic [8:0]   scan_in;
+    logic [8:0]   scan_out;
+
+    avellino_rfa dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .pclk            (pclk),
+        .presetn         (presetn),
+        .l2_lookup_valid (l2_lookup_valid),
+        .l2_lookup_ready (l2_lookup_ready),
+        .l2_lookup_addr  (l2_lookup_addr),
+        .l2_inval_valid  (l2_inval_valid),
+        .l2_inval_ready  (l2_inval_ready),
+        .l2_inval_addr   (l2_inval_addr),
+        .fn_cmd_valid    (fn_cmd_valid),
+        .fn_cmd_ready    (fn_cmd_ready),
+        .fn_cmd_op       (fn_cmd_op),
+        .fn_cmd_tag      (fn_cmd_tag),
+        .fn_cmd_ctx      (fn_cmd_ctx),
+        .fn_cmd_scope    (fn_cmd_scope),
+        .fn_cpl_valid    (fn_cpl_valid),
+        .fn_cpl_ready    (fn_cpl_ready),
+        .fn_cpl_op       (fn_cpl_op),
+        .fn_cpl_tag      (fn_cpl_tag),
+        .fn_cpl_err      (fn_cpl_err),
+        .fn_online       (fn_online),
+        .fn_wtap_valid   (fn_wtap_valid),
+        .fn_wtap_ctx     (fn_wtap_ctx),
+        .fn_wtap_scope   (fn_wtap_scope),
+        .ln_notice_valid (ln_notice_valid),
+        .ln_notice_ready (ln_notice_ready),
+        .ln_notice_addr  (ln_notice_addr),
+        .ln_ack_valid    (ln_ack_valid),
+        .ln_ack_ctx      (ln_ack_ctx),
+        .ln_ack_scope    (ln_ack_scope),
+        .ln_ack_count    (ln_ack_count),
+        .apb_psel        (apb_psel),
+        .apb_penable     (apb_penable),
+        .apb_pwrite      (apb_pwrite),
+        .apb_paddr       (apb_paddr),
+        .apb_pwdata      (apb_pwdata),
+        .apb_prdata      (apb_prdata),
+        .apb_pready      (apb_pready),
+        .apb_pslverr     (apb_pslverr),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+    );
+
+    rfa_ref_model model (
+        .rst_n           (rst_n),
+        .presetn         (presetn),
+        .l2_lookup_valid (l2_lookup_valid),
+        .l2_lookup_ready (l2_lookup_ready),
+        .l2_lookup_addr  (l2_lookup_addr),
+        .l2_inval_valid  (l2_inval_valid),
+        .l2_inval_ready  (l2_inval_ready),
+        .l2_inval_addr   (l2_inval_addr),
+        .fn_cmd_valid    (fn_cmd_valid),
+        .fn_cmd_ready    (fn_cmd_ready),
+        .fn_cmd_op       (fn_cmd_op),
+        .fn_cmd_tag      (fn_cmd_tag),
+        .fn_cmd_ctx      (fn_cmd_ctx),
+        .fn_cmd_scope    (fn_cmd_scope),
+        .fn_cpl_valid    (fn_cpl_valid),
+        .fn_cpl_ready    (fn_cpl_ready),
+        .fn_cpl_op       (fn_cpl_op),
+        .fn_cpl_tag      (fn_cpl_tag),
+        .fn_cpl_err      (fn_cpl_err),
+        .fn_online       (fn_online),
+        .fn_wtap_valid   (fn_wtap_valid),
+        .fn_wtap_ctx     (fn_wtap_ctx),
+        .fn_wtap_scope   (fn_wtap_scope),
+        .ln_notice_valid (ln_notice_valid),
+        .ln_notice_ready (ln_notice_ready),
+        .ln_notice_addr  (ln_notice_addr),
+        .ln_ack_valid    (ln_ack_valid),
+        .ln_ack_ctx      (ln_ack_ctx),
+        .ln_ack_scope    (ln_ack_scope),
+        .ln_ack_count    (ln_ack_count),
+        .apb_psel        (apb_psel),
+        .apb_penable     (apb_penable),
+        .apb_pwrite      (apb_pwrite),
+        .apb_paddr       (apb_paddr),
+        .apb_pwdata      (apb_pwdata),
+        .apb_prdata      (apb_prdata),
+        .apb_pready      (apb_pready),
+        .apb_pslverr     (apb_pslverr)
+    );
+
+    // Run control
+    string       test_name;
+    int unsigned watchdog_edges;
+    int unsigned edge_count;
+    int unsigned pclk_count;
+    event        core_sampled;
+    logic [63:0] random_state;
+
+    // Lookup and notice drivers
+    logic [39:0] lookup_queue [4][$];
+    int          lookup_stream_pct [4];
+    int          lookup_stream_bank [4];
+    bit          lookup_presented [4];
+    logic [39:0] lookup_current [4];
+    int unsigned lookups_accepted [4];
+    int unsigned lookups_total;
+    int unsigned last_lookup_edge [4];
+    int          inval_ready_pct [4];
+    bit          inval_force_low [4];
+    int unsigned invals_total;
+    int unsigned last_inval_edge [4];
+    logic [39:0] notice_queue [2][$];
+    int          notice_stream_pct [2];
+    bit          notice_hammer [2];
+    logic [39:0] notice_hammer_addr [2];
+    bit          notice_presented [2];
+    logic [39:0] notice_current [2];
+    int unsigned notices_total;
+    bit          notice_logging;
+    notice_record_t notice_log[$];
+    logic [39:0] hash_seed;
+
+    // Command driver
+    command_t    cmd_queue[$];
+    bit          cmd_presented;
+    command_t    cmd_current;
+    int          cpl_ready_pct;
+    bit          cpl_force_low;
+    bit          tag_busy [256];
+    bit          tag_accepted [256];
+    bit          tag_done [256];
+    bit          tag_err [256];
+    int unsigned tag_accept_edge [256];
+    int unsigned tag_done_edge [256];
+    int          tag_next;
+
+    // Write tap and link layer
+    tap_t        tap_queue[$];
+    int          tap_pct;
+    int          tap_parity;
+    int          tap_hot_key;
+    int          tap_hot_pct;
+    int          tap_key_low;
+    int          tap_key_span;
+    int          tap_run;
+    int unsigned taps_counted [256];
+    int          ack_pct;
+    int          ack_parity;
+    int          ack_run;
+    int          ack_max_count;
+    int          ack_delay_min;
+    int          ack_delay_max;
+    bit          ack_hold [256];
+    bit          ack_junk;
+    bit          ack_zero_pending;
+    bit          ack_zero_taken;
+    bit          command_at_online_edge;
+    bit          tap_junk;
+    int unsigned write_ready_edge [256][$];
+    int          active_keys[$];
+    bit          key_active [256];
+    int          writes_outstanding;
+
+    // Clock generation
+    initial begin
+        clk = 1'b0;
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 1.111;
+        end
+        period_ps = int'(period_ns * 1000.0);
+        period_ns = period_ps / 1000.0;
+        drive_delay_ns = (period_ps / 4) / 1000.0;
+        sample_delay_ns = (period_ps / 2) / 1000.0;
+        #(CLK_START_NS);
+        forever begin
+            clk = 1'b1;
+            #((period_ps / 2) / 1000.0);
+            clk = 1'b0;
+            #((period_ps - period_ps / 2) / 1000.0);
+        end
+    end
+
+    initial begin
+        pclk = 1'b0;
+        #(PCLK_START_NS);
+        forever begin
+            pclk = 1'b1;
+            #(PCLK_PERIOD_NS / 2.0);
+            pclk = 1'b0;
+            #(PCLK_PERIOD_NS / 2.0);
+        end
+    end
+
+    // Random numbers
+    function automatic logic [31:0] rand32();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 7;
+        random_state ^= random_state << 17;
+        return random_state[63:32] ^ random_state[31:0];
+    endfunction
+
+    function automatic int rand_range(input int low, input int high);
+        if (high <= low) begin
+            return low;
+        end
+        return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(input int pct);
+        if (pct >= 100) begin
+            return 1;
+        end
+        if (pct <= 0) begin
+            return 0;
+        end
+        return (rand32() % 100) < pct;
+    endfunction
+
+    function automatic logic [39:0] rand40();
+        logic [63:0] wide;
+        wide = {rand32(), rand32()};
+        return wide[39:0];
+    endfunction
+
+    function automatic logic [39:0] address_in_bank(input int bank);
+        logic [39:0] addr;
+        addr = rand40();
+        while (model.hash_bank(addr, hash_seed) != bank) begin
+            addr = rand40();
+        end
+        return addr;
+    endfunction
+
+    function automatic void bench_fail(input string message);
+        model.fail(message);
+    endfunction
+
+    // Initial input values
+    initial begin
+        random_state = 64'h9e37_79b9_7f4a_7c15;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        watchdog_edges = 200000;
+        edge_count = 0;
+        pclk_count = 0;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        l2_lookup_valid = '0;
+        l2_lookup_addr = '0;
+        l2_inval_ready = '0;
+        fn_cmd_valid = 1'b0;
+        fn_cmd_op = '0;
+        fn_cmd_tag = '0;
+        fn_cmd_ctx = '0;
+        fn_cmd_scope = '0;
+        fn_cpl_ready = 1'b0;
+        fn_wtap_valid = 1'b0;
+        fn_wtap_ctx = '0;
+        fn_wtap_scope = '0;
+        ln_notice_valid = '0;
+        ln_notice_addr = '0;
+        ln_ack_valid = 1'b0;
+        ln_ack_ctx = '0;
+        ln_ack_scope = '0;
+        ln_ack_count = '0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = '0;
+        apb_pwdata = '0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        lookups_total = 0;
+        invals_total = 0;
+        notices_total = 0;
+        notice_logging = 0;
+        hash_seed = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_queue[lane].delete();
+            lookup_stream_pct[lane] = 0;
+            lookup_stream_bank[lane] = -1;
+            lookup_presented[lane] = 0;
+            lookup_current[lane] = '0;
+            lookups_accepted[lane] = 0;
+            last_lookup_edge[lane] = 0;
+            inval_ready_pct[lane] = 100;
+            inval_force_low[lane] = 0;
+            last_inval_edge[lane] = 0;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            notice_queue[lane].delete();
+            notice_stream_pct[lane] = 0;
+            notice_hammer[lane] = 0;
+            notice_hammer_addr[lane] = '0;
+            notice_presented[lane] = 0;
+            notice_current[lane] = '0;
+        end
+        cmd_presented = 0;
+        cmd_current = '{op: 0, tag: 0, ctx: 0, scope: 0};
+        cpl_ready_pct = 100;
+        cpl_force_low = 0;
+        for (int t = 0; t < 256; t++) begin
+            tag_busy[t] = 0;
+            tag_accepted[t] = 0;
+            tag_done[t] = 0;
+            tag_err[t] = 0;
+            tag_accept_edge[t] = 0;
+            tag_done_edge[t] = 0;
+            taps_counted[t] = 0;
+            ack_hold[t] = 0;
+            key_active[t] = 0;
+            write_ready_edge[t].delete();
+        end
+        tag_next = 0;
+        tap_pct = 0;
+        tap_parity = 0;
+        tap_hot_key = -1;
+        tap_hot_pct = 0;
+        tap_key_low = 0;
+        tap_key_span = 256;
+        tap_run = 0;
+        ack_pct = 0;
+        ack_parity = 0;
+        ack_run = 0;
+        ack_max_count = 15;
+        ack_delay_min = 4;
+        ack_delay_max = 40;
+        ack_junk = 0;
+        ack_zero_pending = 0;
+        ack_zero_taken = 0;
+        command_at_online_edge = 0;
+        tap_junk = 0;
+        writes_outstanding = 0;
+    end
+
+    // Core clock: drive a quarter period after the edge, sample a quarter period before the next
+    initial begin
+        #0.001;
+        forever begin
+            @(posedge clk);
+            edge_count++;
+            #(drive_delay_ns);
+            drive_core();
+            #(sample_delay_ns);
+            sample_core();
+            ->core_sampled;
+        end
+    end
+
+    // APB clock: the model samples a quarter period before each edge
+    initial begin
+        forever begin
+            @(posedge pclk);
+            pclk_count++;
+            #(PCLK_PERIOD_NS * 0.75);
+            model.observe_apb(pclk_count + 1);
+        end
+    end
+
+    function automatic void drive_core();
+        int unsigned next_edge;
+        next_edge = edge_count + 1;
+
+        // Lookup lanes
+        for (int lane = 0; lane < 4; lane++) begin
+            if (!lookup_presented[lane]) begin
+                if (lookup_queue[lane].size() > 0) begin
+                    lookup_current[lane] = lookup_queue[lane].pop_front();
+                    lookup_presented[lane] = 1;
+                end else if (chance(lookup_stream_pct[lane])) begin
+                    lookup_current[lane] = lookup_stream_bank[lane] >= 0 ? address_in_bank(lookup_stream_bank[lane]) : rand40();
+                    lookup_presented[lane] = 1;
+                end
+            end
+            l2_lookup_valid[lane] = lookup_presented[lane];
+            l2_lookup_addr[40*lane +: 40] = lookup_current[lane];
+            l2_inval_ready[lane] = !inval_force_low[lane] && chance(inval_ready_pct[lane]);
+        end
+
+        // Notice lanes
+        for (int lane = 0; lane < 2; lane++) begin
+            if (!notice_presented[lane]) begin
+                if (notice_queue[lane].size() > 0) begin
+                    notice_current[lane] = notice_queue[lane].pop_front();
+                    notice_presented[lane] = 1;
+                end else if (notice_hammer[lane]) begin
+                    notice_current[lane] = notice_hammer_addr[lane];
+                    notice_presented[lane] = 1;
+                end else if (chance(notice_stream_pct[lane])) begin
+                    notice_current[lane] = rand40();
+                    notice_presented[lane] = 1;
+                end
+            end
+            ln_notice_valid[lane] = notice_presented[lane];
+            ln_notice_addr[40*lane +: 40] = notice_current[lane];
+        end
+
+        // Fence commands and completions
+        if (!cmd_presented && cmd_queue.size() > 0) begin
+            cmd_current = cmd_queue.pop_front();
+            cmd_presented = 1;
+        end
+        fn_cmd_valid = cmd_presented;
+        fn_cmd_op = 2'(cmd_current.op);
+        fn_cmd_tag = 8'(cmd_current.tag);
+        fn_cmd_ctx = 6'(cmd_current.ctx);
+        fn_cmd_scope = 2'(cmd_current.scope);
+        fn_cpl_ready = !cpl_force_low && chance(cpl_ready_pct);
+
+        drive_tap(next_edge);
+        drive_ack(next_edge);
+    endfunction
+
+    // Write tap, at most 15 busy cycles in 16
+    function automatic void drive_tap(input int unsigned next_edge);
+        bit busy;
+        int key;
+        busy = 0;
+        key = 0;
+        if (tap_run < 15 && tap_queue.size() > 0) begin
+            tap_t item;
+            item = tap_queue.pop_front();
+            key = item.ctx * 4 + item.scope;
+            busy = 1;
+        end else if (tap_run < 15 && tap_junk && !fn_online) begin
+            key = int'(rand32() % 256);
+            busy = chance(70);
+        end else if (tap_run < 15 && tap_pct > 0 && fn_online && parity_ok(tap_parity, next_edge) && chance(tap_pct)) begin
+            busy = 1;
+            if (tap_hot_key >= 0 && chance(tap_hot_pct)) begin
+                key = tap_hot_key;
+            end else begin
+                key = tap_key_low + int'(rand32() % tap_key_span);
+            end
+        end
+        fn_wtap_valid = busy;
+        if (busy) begin
+            fn_wtap_ctx = 6'(key / 4);
+            fn_wtap_scope = 2'(key % 4);
+        end
+        tap_run = busy ? tap_run + 1 : 0;
+    endfunction
+
+    function automatic bit parity_ok(input int parity, input int unsigned next_edge);
+        if (parity == 1) begin
+            return next_edge[0] == 1'b0;
+        end
+        if (parity == 2) begin
+            return next_edge[0] == 1'b1;
+        end
+        return 1;
+    endfunction
+
+    // Link acknowledgments, in issue order per context and scope
+    function automatic void drive_ack(input int unsigned next_edge);
+        bit busy;
+        int key;
+        int count;
+        int limit;
+        busy = 0;
+        key = 0;
+        count = 0;
+        if (ack_zero_pending && fn_online) begin
+            busy = 1;
+            key = int'(rand32() % 256);
+            count = 0;
+            ack_zero_pending = 0;
+            ack_zero_taken = 1;
+        end else if (ack_run < 15 && ack_junk && !fn_online) begin
+            busy = chance(70);
+            key = int'(rand32() % 256);
+            count = int'(rand32() % 16);
+        end else if (ack_run < 15 && ack_pct > 0 && fn_online && writes_outstanding > 0 && parity_ok(ack_parity, next_edge) && chance(ack_pct)) begin
+            key = pick_ack_key(next_edge);
+            if (key >= 0) begin
+                limit = rand_range(1, ack_max_count);
+                while (count < limit && write_ready_edge[key].size() > 0 && write_ready_edge[key][0] <= next_edge) begin
+                    void'(write_ready_edge[key].pop_front());
+                    count++;
+                end
+                writes_outstanding -= count;
+                busy = count > 0;
+            end
+        end
+        ln_ack_valid = busy;
+        if (busy) begin
+            ln_ack_ctx = 6'(key / 4);
+            ln_ack_scope = 2'(key % 4);
+            ln_ack_count = 4'(count);
+        end
+        ack_run = busy ? ack_run + 1 : 0;
+    endfunction
+
+    function automatic int pick_ack_key(input int unsigned next_edge);
+        int start;
+        int key;
+        if (active_keys.size() == 0) begin
+            return -1;
+        end
+        start = int'(rand32() % active_keys.size());
+        for (int k = 0; k < active_keys.size(); k++) begin
+            key = active_keys[(start + k) % active_keys.size()];
+            if (!ack_hold[key] && write_ready_edge[key].size() > 0 && write_ready_edge[key][0] <= next_edge) begin
+                return key;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Record a counted tap for the link layer
+    function automatic void link_tap(input int key, input int unsigned tap_edge);
+        int unsigned ready_edge;
+        ready_edge = tap_edge + rand_range(ack_delay_min, ack_delay_max);
+        if (write_ready_edge[key].size() > 0 && write_ready_edge[key][write_ready_edge[key].size() - 1] > ready_edge) begin
+            ready_edge = write_ready_edge[key][write_ready_edge[key].size() - 1];
+        end
+        write_ready_edge[key].push_back(ready_edge);
+        writes_outstanding++;
+        taps_counted[key]++;
+        if (!key_active[key]) begin
+            key_active[key] = 1;
+            active_keys.push_back(key);
+        end
+    endfunction
+
+    function automatic void link_clear();
+        for (int key = 0; key < 256; key++) begin
+            write_ready_edge[key].delete();
+            key_active[key] = 0;
+            ack_hold[key] = 0;
+            taps_counted[key] = 0;
+        end
+        active_keys.delete();
+        writes_outstanding = 0;
+    endfunction
+
+    function automatic void sample_core();
+        int unsigned this_edge;
+        this_edge = edge_count + 1;
+        model.observe_edge(this_edge);
+        if (edge_count > watchdog_edges) begin
+            bench_fail($sformatf("watchdog: test %s still running after %0d edges", test_name, watchdog_edges));
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (l2_lookup_valid[lane] && l2_lookup_ready[lane]) begin
+                lookup_presented[lane] = 0;
+                lookups_accepted[lane]++;
+                lookups_total++;
+                last_lookup_edge[lane] = this_edge;
+            end
+            if (l2_inval_valid[lane] && l2_inval_ready[lane]) begin
+                invals_total++;
+                last_inval_edge[lane] = this_edge;
+            end
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            if (ln_notice_valid[lane] && ln_notice_ready[lane]) begin
+                notice_presented[lane] = 0;
+                notices_total++;
+                if (notice_logging) begin
+                    notice_log.push_back('{addr: ln_notice_addr[40*lane +: 40], accept_edge: this_edge});
+                end
+            end
+        end
+        if (fn_cmd_valid && fn_cmd_ready) begin
+            cmd_presented = 0;
+            command_at_online_edge |= this_edge == model.release_edge + 4;
+            tag_accepted[fn_cmd_tag] = 1;
+            tag_accept_edge[fn_cmd_tag] = this_edge;
+        end
+        if (fn_cpl_valid && fn_cpl_ready) begin
+            tag_done[fn_cpl_tag] = 1;
+            tag_err[fn_cpl_tag] = fn_cpl_err;
+            tag_done_edge[fn_cpl_tag] = this_edge;
+            tag_busy[fn_cpl_tag] = 0;
+        end
+        if (fn_wtap_valid && fn_online) begin
+            link_tap(int'(fn_wtap_ctx) * 4 + int'(fn_wtap_scope), this_edge);
+        end
+    endfunction
+
+    // Waiting
+    task automatic wait_edges(input int count);
+        repeat (count) @(core_sampled);
+    endtask
+
+    task automatic wait_tag(input int tag, input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (!tag_done[tag]) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail($sformatf("%s tag %0d not completed after %0d edges", what, tag, limit));
+            end
+        end
+    endtask
+
+    task automatic wait_commands_idle(input int limit);
+        int waited;
+        waited = 0;
+        while (cmd_queue.size() > 0 || cmd_presented || model.commands_open() > 0) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail($sformatf("%0d commands still open after %0d edges", model.commands_open(), limit));
+            end
+        end
+    endtask
+
+    task automatic wait_inputs_taken(input int limit);
+        int waited;
+        bit busy;
+        waited = 0;
+        busy = 1;
+        while (busy) begin
+            busy = cmd_presented || cmd_queue.size() > 0 || tap_queue.size() > 0;
+            for (int lane = 0; lane < 4; lane++) begin
+                busy |= lookup_queue[lane].size() > 0 || (lookup_presented[lane] && lookup_stream_pct[lane] == 0);
+            end
+            for (int lane = 0; lane < 2; lane++) begin
+                busy |= notice_queue[lane].size() > 0 || (notice_presented[lane] && notice_stream_pct[lane] == 0 && !notice_hammer[lane]);
+            end
+            if (busy) begin
+                @(core_sampled);
+                waited++;
+                if (waited > limit) begin
+                    bench_fail($sformatf("inputs still not accepted after %0d edges", limit));
+                end
+            end
+        end
+    endtask
+
+    task automatic wait_lookups_done(input int limit);
+        int waited;
+        waited = 0;
+        while (model.lookups_owed() > 0) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail($sformatf("%0d invalidations still owed after %0d edges", model.lookups_owed(), limit));
+            end
+        end
+    endtask
+
+    task automatic wait_acks_done(input int limit);
+        int waited;
+        waited = 0;
+        while (writes_outstanding > 0) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail($sformatf("%0d tapped writes still unacknowledged after %0d edges", writes_outstanding, limit));
+            end
+        end
+    endtask
+
+    // Stop every stream and let the design drain
+    task automatic quiesce();
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_stream_pct[lane] = 0;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            notice_stream_pct[lane] = 0;
+            notice_hammer[lane] = 0;
+        end
+        tap_pct = 0;
+        cpl_force_low = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 0;
+        end
+        wait_inputs_taken(4000);
+        if (ack_pct == 0) begin
+            ack_pct = 50;
+        end
+        for (int key = 0; key < 256; key++) begin
+            ack_hold[key] = 0;
+        end
+        wait_acks_done(4000);
+        wait_commands_idle(4000);
+        wait_lookups_done(2000);
+        wait_edges(64);
+    endtask
+
+    task automatic finish_run();
+        quiesce();
+        model.final_check();
+        $display("run %s: %0d lookups, %0d invalidations, %0d notices, %0d completions, %0d APB transfers in %0d edges",
+                 test_name, lookups_total, invals_total, notices_total, model.completions_seen, model.apb_transfers, edge_count);
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+    // Fence commands
+    function automatic int new_tag();
+        int candidate;
+        for (int k = 0; k < 256; k++) begin
+            candidate = (tag_next + k) % 256;
+            if (!tag_busy[candidate]) begin
+                tag_busy[candidate] = 1;
+                tag_done[candidate] = 0;
+                tag_accepted[candidate] = 0;
+                tag_next = candidate + 1;
+                return candidate;
+            end
+        end
+        bench_fail("no free command tag");
+        return 0;
+    endfunction
+
+    function automatic int send_command(input int op, input int ctx, input int scope);
+        int tag;
+        tag = new_tag();
+        cmd_queue.push_back('{op: op, tag: tag, ctx: ctx, scope: scope});
+        return tag;
+    endfunction
+
+    function automatic int send_release(input int ctx, input int scope);
+        return send_command(OP_RELEASE, ctx, scope);
+    endfunction
+
+    // Free the tags of commands that a core reset discarded
+    function automatic void forget_commands();
+        for (int t = 0; t < 256; t++) begin
+            if (tag_busy[t] && tag_accepted[t] && !tag_done[t]) begin
+                tag_busy[t] = 0;
+            end
+        end
+    endfunction
+
+    task automatic expect_completion(input int tag, input bit err, input int limit, input string what);
+        wait_tag(tag, limit, what);
+        if (tag_err[tag] != err) begin
+            bench_fail($sformatf("%s tag %0d completed with err %0d, expected %0d", what, tag, tag_err[tag], err));
+        end
+    endtask
+
+    task automatic acquire(input int limit);
+        int tag;
+        tag = send_command(OP_ACQUIRE, 0, 0);
+        expect_completion(tag, 0, limit, "ACQUIRE");
+    endtask
+
+    task automatic walk_end(input int limit);
+        int tag;
+        tag = send_command(OP_WALK_END, 0, 0);
+        expect_completion(tag, 0, limit, "WALK_END");
+    endtask
+
+    // APB master, which drops its transfer at an APB reset unless told to hold it
+    bit apb_hold_in_reset = 0;
+
+    task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit at_drive_point,
+                                output logic [31:0] rdata, output bit slverr, output bit aborted);
+        int waited;
+        rdata = '0;
+        slverr = 0;
+        aborted = 0;
+        if (!at_drive_point) begin
+            @(posedge pclk);
+            #(PCLK_PERIOD_NS / 4.0);
+        end
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = addr;
+        apb_pwdata = write ? wdata : rand32();
+        @(posedge pclk);
+        #(PCLK_PERIOD_NS / 4.0);
+        apb_penable = 1'b1;
+        waited = 0;
+        forever begin
+            #(PCLK_PERIOD_NS / 2.0);
+            if (apb_pready) begin
+                rdata = apb_prdata;
+                slverr = apb_pslverr;
+                break;
+            end
+            if (!presetn && !apb_hold_in_reset) begin
+                aborted = 1;
+                break;
+            end
+            waited++;
+            if (waited > APB_TIMEOUT) begin
+                bench_fail($sformatf("APB %s of %h has no pready after %0d pclk cycles", write ? "write" : "read", addr, APB_TIMEOUT));
+            end
+            @(posedge pclk);
+            #(PCLK_PERIOD_NS / 4.0);
+        end
+        @(posedge pclk);
+        #(PCLK_PERIOD_NS / 4.0);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+    endtask
+
+    // One master at a time, and none while the APB side is in reset
+    bit apb_busy = 0;
+
+    task automatic apb_lock();
+        while (apb_busy || !presetn) begin
+            @(posedge pclk);
+        end
+        apb_busy = 1;
+    endtask
+
+    task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit          slverr;
+        bit          aborted;
+        apb_lock();
+        apb_transfer(1, addr, data, 0, rdata, slverr, aborted);
+        apb_busy = 0;
+    endtask
+
+    task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+        bit slverr;
+        bit aborted;
+        apb_lock();
+        apb_transfer(0, addr, '0, 0, data, slverr, aborted);
+        apb_busy = 0;
+    endtask
+
+    task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        apb_read(addr, data);
+        if (data != expected) begin
+            bench_fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+        end
+    endtask
+
+    task automatic configure(input logic [39:0] seed_value, input logic [31:0] ctrl);
+        hash_seed = seed_value;
+        apb_write(ADDR_SEED_LO, seed_value[31:0]);
+        apb_write(ADDR_SEED_HI, {24'b0, seed_value[39:32]});
+        apb_write(ADDR_CTRL, ctrl);
+    endtask
+
+    // Poll STATUS until the epoch control is idle
+    task automatic wait_filter_idle(input int limit_edges);
+        logic [31:0] status;
+        int unsigned start;
+        start = edge_count;
+        forever begin
+            apb_read(ADDR_STATUS, status);
+            if (status[4:2] == 3'd0) begin
+                break;
+            end
+            if (edge_count - start > limit_edges) begin
+                bench_fail($sformatf("epoch state still %0d after %0d edges", status[4:2], limit_edges));
+            end
+        end
+    endtask
+
+    // Walk and sweep both epochs so that their all-hit flags clear
+    task automatic clear_all_hit_flags();
+        for (int round = 0; round < 2; round++) begin
+            acquire(1500);
+            walk_end(600);
+            wait_filter_idle(700);
+        end
+        $display("edge %0d: both all-hit flags cleared by two walks", edge_count);
+    endtask
+
+    // Clock-edge arithmetic for placing asynchronous resets
+    function automatic real clk_phase(input real t);
+        real offset;
+        offset = t - CLK_START_NS;
+        return offset - $floor(offset / period_ns) * period_ns;
+    endfunction
+
+    function automatic real pclk_phase(input real t);
+        real offset;
+        offset = t - PCLK_START_NS;
+        return offset - $floor(offset / PCLK_PERIOD_NS) * PCLK_PERIOD_NS;
+    endfunction
+
+    // Reset edges fall between the drive point and the sample point of both clocks
+    function automatic bit clk_safe(input real t);
+        real phase;
+        phase = clk_phase(t);
+        return phase > 0.15 * period_ns && phase < 0.65 * period_ns;
+    endfunction
+
+    function automatic bit pclk_safe(input real t);
+        real phase;
+        phase = pclk_phase(t);
+        return phase > 1.0 && phase < 7.0;
+    endfunction
+
+    // Pulse one or both resets low, with both edges away from the clock edges
+    task automatic reset_pulse(input bit core, input bit apb, input real length_ns);
+        real length;
+        real release_time;
+        while ((core && !clk_safe($realtime)) || (apb && !pclk_safe($realtime))) begin
+            #(0.1);
+        end
+        length = length_ns;
+        release_time = $realtime + length;
+        while ((core && !clk_safe(release_time)) || (apb && !pclk_safe(release_time))) begin
+            length = length + 0.05;
+            release_time = $realtime + length;
+        end
+        if (core) begin
+            rst_n = 1'b0;
+        end
+        if (apb) begin
+            presetn = 1'b0;
+        end
+        #(length);
+        if (core) begin
+            rst_n = 1'b1;
+        end
+        if (apb) begin
+            presetn = 1'b1;
+        end
+        $display("edge %0d: %s%s%s reset released after %.3f ns", edge_count, core ? "core" : "", core && apb ? " and " : "", apb ? "APB" : "", length);
+    endtask
+
+    // Bring the block out of reset at the minimum reset length
+    task automatic power_on();
+        #(1.0);
+        reset_pulse(1, 1, CORE_RESET_MIN_NS);
+        wait_online(400);
+    endtask
+
+    task automatic wait_online(input int limit);
+        int waited;
+        waited = 0;
+        while (!fn_online) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail("fn_online did not rise after reset");
+            end
+        end
+    endtask
+
+    task automatic wait_lanes_ready(input int limit);
+        int waited;
+        waited = 0;
+        while (l2_lookup_ready != 4'hf || ln_notice_ready != 2'b11) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail($sformatf("lookup ready %b notice ready %b after %0d edges", l2_lookup_ready, ln_notice_ready, limit));
+            end
+        end
+    endtask
+
+    task automatic insert_and_wait(input logic [39:0] addresses[$]);
+        for (int j = 0; j < addresses.size(); j++) begin
+            notice_queue[j % 2].push_back(addresses[j]);
+        end
+        wait_inputs_taken(2000);
+        wait_edges(16);
+    endtask
+
+    // Tests
+    // Background traffic
+    bit apb_background = 0;
+    bit traffic_on = 0;
+
+    task automatic apb_background_reads();
+        logic [31:0] data;
+        logic [11:0] addresses [4];
+        addresses[0] = ADDR_SEED_LO;
+        addresses[1] = ADDR_CTRL;
+        addresses[2] = ADDR_CNT_LOOKUP;
+        addresses[3] = ADDR_STATUS;
+        while (apb_background) begin
+            apb_read(addresses[rand32() % 4], data);
+            repeat (rand_range(0, 3)) @(posedge pclk);
+        end
+    endtask
+
+    // Keep releases flowing on the keys that the taps use
+    task automatic release_background(input int open_limit, input int gap_max);
+        int key;
+        while (traffic_on) begin
+            if (cmd_queue.size() == 0 && !cmd_presented && model.releases_open() < open_limit) begin
+                key = tap_hot_key >= 0 && chance(50) ? tap_hot_key : tap_key_low + int'(rand32() % tap_key_span);
+                void'(send_release(key / 4, key % 4));
+            end
+            wait_edges(rand_range(1, gap_max));
+        end
+    endtask
+
+    function automatic void shuffle(ref logic [39:0] items[$]);
+        logic [39:0] swap;
+        int          other;
+        for (int j = items.size() - 1; j > 0; j--) begin
+            other = rand_range(0, j);
+            swap = items[j];
+            items[j] = items[other];
+            items[other] = swap;
+        end
+    endfunction
+
+    function automatic void set_streams(input int lookup_pct, input int notice_pct, input int inval_pct);
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_stream_pct[lane] = lookup_pct;
+            inval_ready_pct[lane] = inval_pct;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            notice_stream_pct[lane] = notice_pct;
+        end
+    endfunction
+
+    task automatic walk_lookups(input logic [39:0] addresses[$], input int random_pct);
+        for (int j = 0; j < addresses.size(); j++) begin
+            lookup_queue[j % 4].push_back(addresses[j]);
+            if (chance(random_pct)) begin
+                lookup_queue[(j + 1) % 4].push_back(rand40());
+            end
+        end
+        wait_inputs_taken(4000);
+    endtask
+
+    // Sustained uniform random lookups for the rate figure and the power activity
+    task automatic test_workload();
+        int unsigned start_count;
+        int unsigned start_edge;
+        real         rate;
+        real         start_ns;
+        watchdog_edges = 8000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+        apb_write(ADDR_CNT_LOOKUP, 32'h0);
+        apb_write(ADDR_CNT_INVAL, 32'h0);
+        set_streams(100, 0, 100);
+        wait_edges(200);
+        start_count = lookups_total;
+        start_edge = edge_count;
+        start_ns = $realtime;
+        $display("edge %0d: measuring the lookup rate over 2000 edges", edge_count);
+        wait_edges(2000);
+        rate = real'(lookups_total - start_count) / real'(edge_count - start_edge);
+        $display("FIGURE lookup_rate %.3f", rate);
+        $display("FIGURE workload_start_ns %.1f", start_ns);
+        $display("FIGURE workload_end_ns %.1f", $realtime);
+        set_streams(0, 0, 100);
+        if (rate < 3.6) begin
+            bench_fail($sformatf("sustained lookup rate %.3f is below 3.6 per cycle", rate));
+        end
+        quiesce();
+        begin
+            logic [31:0] data;
+            apb_read(ADDR_CNT_LOOKUP, data);
+            apb_read(ADDR_CNT_INVAL, data);
+            apb_read(ADDR_STATUS, data);
+        end
+    endtask
+
+    // One hitting lookup per bank and lane, handshake to handshake
+    task automatic test_latency();
+        logic [39:0] bank_address [16];
+        logic [39:0] inserts[$];
+        int          worst;
+        int          bank_worst [16];
+        int          latency;
+        int          waited;
+        watchdog_edges = 8000;
+        power_on();
+        configure(40'h5a_c3e1_9b27, CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+        for (int bank = 0; bank < 16; bank++) begin
+            bank_address[bank] = address_in_bank(bank);
+            inserts.push_back(bank_address[bank]);
+            bank_worst[bank] = 0;
+        end
+        insert_and_wait(inserts);
+        acquire(300);
+        worst = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int bank = 0; bank < 16; bank++) begin
+                lookup_queue[lane].push_back(bank_address[bank]);
+                wait_inputs_taken(50);
+                waited = 0;
+                while (last_inval_edge[lane] <= last_lookup_edge[lane]) begin
+                    @(core_sampled);
+                    waited++;
+                    if (waited > 40) begin
+                        bench_fail($sformatf("no invalidation on lane %0d for the hit in bank %0d", lane, bank));
+                    end
+                end
+                latency = int'(last_inval_edge[lane] - last_lookup_edge[lane]);
+                if (latency > bank_worst[bank]) begin
+                    bank_worst[bank] = latency;
+                end
+                if (latency > worst) begin
+                    worst = latency;
+                end
+                wait_edges(4);
+            end
+        end
+        walk_end(200);
+        for (int bank = 0; bank < 16; bank++) begin
+            $display("bank %0d: lookup latency %0d edges", bank, bank_worst[bank]);
+        end
+        $display("FIGURE lookup_latency_cycles %0d", worst);
+        if (worst > 8) begin
+            bench_fail($sformatf("worst lookup latency %0d edges exceeds 8", worst));
+        end
+    endtask
+
+    // Release traffic for a number of edges, holding back the hot key's acks now and then
+    task automatic release_traffic(input int edges, input int gap_max, input bit hold_hot);
+        int unsigned stop;
+        int          key;
+        stop = edge_count + edges;
+        while (edge_count < stop) begin
+            if (cmd_queue.size() == 0 && !cmd_presented && model.releases_open() < 32) begin
+                key = tap_hot_key >= 0 && chance(60) ? tap_hot_key : tap_key_low + int'(rand32() % (tap_key_span));
+                void'(send_release(key / 4, key % 4));
+            end
+            if (hold_hot && tap_hot_key >= 0 && (edge_count % 600) == 0) begin
+                ack_hold[tap_hot_key] = 1;
+            end
+            if (hold_hot && tap_hot_key >= 0 && (edge_count % 600) == 200) begin
+                ack_hold[tap_hot_key] = 0;
+            end
+            wait_edges(rand_range(1, gap_max));
+        end
+        if (tap_hot_key >= 0) begin
+            ack_hold[tap_hot_key] = 0;
+        end
+    endtask
+
+    // Taps and acks at the duty limit, counter wrap, and a done release held at the port
+    task automatic test_release();
+        int          held_tag;
+        int          hot;
+        logic [15:0] snapshot;
+        logic [15:0] distance;
+        int          hold_edges;
+        watchdog_edges = 90000;
+        hold_edges = 36000;
+        power_on();
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+
+        // Taps on even edges, acks on odd edges
+        $display("edge %0d: taps on even edges, acks on odd edges", edge_count);
+        tap_key_low = 0;
+        tap_key_span = 32;
+        tap_pct = 100;
+        tap_parity = 1;
+        ack_pct = 100;
+        ack_parity = 2;
+        ack_delay_min = 2;
+        ack_delay_max = 30;
+        release_traffic(3000, 12, 0);
+
+        // One context, taps and acks at 15 busy cycles in 16
+        $display("edge %0d: one context, taps and acks at 15 busy cycles in 16", edge_count);
+        hot = 5 * 4 + 2;
+        tap_parity = 0;
+        ack_parity = 0;
+        tap_hot_key = hot;
+        tap_hot_pct = 70;
+        tap_key_low = 20;
+        tap_key_span = 4;
+        release_traffic(4000, 10, 1);
+
+        // A done release waits at the port while its key moves far past the snapshot
+        $display("edge %0d: done release held with fn_cpl_ready low for %0d edges", edge_count, hold_edges);
+        tap_hot_pct = 100;
+        wait_commands_idle(3000);
+        held_tag = send_release(hot / 4, hot % 4);
+        wait_tag_accepted(held_tag, 200);
+        snapshot = model.issue_of(hot / 4, hot % 4);
+        while (model.release_waiting(held_tag)) begin
+            @(core_sampled);
+        end
+        cpl_force_low = 1;
+        release_traffic(hold_edges, 40, 0);
+        distance = model.ack_of(hot / 4, hot % 4) - snapshot;
+        $display("edge %0d: (A - S) mod 65536 of the held release is %0d", edge_count, distance);
+        cpl_force_low = 0;
+        wait_tag(held_tag, 1200, "held release");
+
+        // Carry the hot key past 65,536 writes
+        while (taps_counted[hot] <= 66000) begin
+            release_traffic(2000, 20, 1);
+        end
+        $display("edge %0d: %0d writes counted on ctx %0d scope %0d, longest release wait %0d edges",
+                 edge_count, taps_counted[hot], hot / 4, hot % 4, model.longest_release_wait);
+    endtask
+
+    task automatic wait_tag_accepted(input int tag, input int limit);
+        int waited;
+        waited = 0;
+        while (!tag_accepted[tag]) begin
+            @(core_sampled);
+            waited++;
+            if (waited > limit) begin
+                bench_fail($sformatf("command tag %0d not accepted after %0d edges", tag, limit));
+            end
+        end
+    endtask
+
+    // Fill the hold queue and push two releases back to back
+    task automatic test_hold_full();
+        int          key;
+        int          fresh;
+        int          tags[$];
+        int          last_pair [2];
+        logic [31:0] status;
+        watchdog_edges = 16000;
+        power_on();
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+        key = 9 * 4 + 3;
+        fresh = 50 * 4 + 1;
+        ack_pct = 100;
+        ack_delay_min = 2;
+        ack_delay_max = 10;
+
+        for (int round = 0; round < 2; round++) begin
+            $display("edge %0d: round %0d, 31 releases held on ctx %0d scope %0d", edge_count, round, key / 4, key % 4);
+            ack_hold[key] = 1;
+            for (int j = 0; j < 40; j++) begin
+                tap_queue.push_back('{ctx: key / 4, scope: key % 4});
+            end
+            wait_inputs_taken(200);
+            tags.delete();
+            for (int j = 0; j < 31; j++) begin
+                tags.push_back(send_release(key / 4, key % 4));
+            end
+            wait_inputs_taken(400);
+            wait_edges(20);
+            if (model.releases_open() != 31) begin
+                bench_fail($sformatf("%0d releases open, expected 31", model.releases_open()));
+            end
+
+            // Back to back: the second must wait for a free entry
+            if (round == 0) begin
+                last_pair[0] = send_release(key / 4, key % 4);
+            end else begin
+                last_pair[0] = send_release(fresh / 4, fresh % 4);
+            end
+            last_pair[1] = send_release(key / 4, key % 4);
+            wait_edges(60);
+            if (round == 0) begin
+                if (!tag_accepted[last_pair[0]] || tag_accepted[last_pair[1]] || fn_cmd_ready) begin
+                    bench_fail("with 32 releases open the 33rd must wait and fn_cmd_ready must be low");
+                end
+                apb_read(ADDR_STATUS, status);
+                if (status[13:8] != 6'd32) begin
+                    bench_fail($sformatf("STATUS shows %0d hold-queue entries in use, expected 32", status[13:8]));
+                end
+            end else begin
+                if (!tag_done[last_pair[0]] || !tag_accepted[last_pair[1]]) begin
+                    bench_fail("the release that completes at once must free its entry for the next one");
+                end
+            end
+            ack_hold[key] = 0;
+            wait_commands_idle(3000);
+            for (int j = 0; j < tags.size(); j++) begin
+                if (!tag_done[tags[j]]) begin
+                    bench_fail($sformatf("release tag %0d never returned", tags[j]));
+                end
+            end
+        end
+
+        // Random releases against a full queue with a stalling completion port
+        $display("edge %0d: releases at the queue limit with fn_cpl_ready at 50%%", edge_count);
+        tap_key_low = 0;
+        tap_key_span = 16;
+        tap_pct = 60;
+        cpl_ready_pct = 50;
+        traffic_on = 1;
+        fork
+            release_background(33, 2);
+        join_none
+        for (int j = 0; j < 8; j++) begin
+            ack_hold[rand_range(0, 15)] = 1;
+            wait_edges(250);
+            for (int k = 0; k < 16; k++) begin
+                ack_hold[k] = 0;
+            end
+        end
+        traffic_on = 0;
+        cpl_ready_pct = 100;
+        apb_read(ADDR_CNT_RELEASE, status);
+    endtask
+
+    // Fill every reorder buffer, then drain under random back-pressure
+    task automatic test_rob_full();
+        int unsigned capacity [4];
+        logic [39:0] inserts[$];
+        logic [39:0] walk[$];
+        watchdog_edges = 20000;
+        power_on();
+        wait_lanes_ready(400);
+        $display("edge %0d: lookups with every l2_inval_ready low", edge_count);
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 1;
+            lookup_stream_pct[lane] = 100;
+        end
+        wait_edges(150);
+        for (int lane = 0; lane < 4; lane++) begin
+            capacity[lane] = lookups_accepted[lane];
+            $display("lane %0d holds %0d lookups with its output stalled", lane, capacity[lane]);
+            if (capacity[lane] < 16 || capacity[lane] > 32) begin
+                bench_fail($sformatf("lane %0d holds %0d lookups, expected 16 to 32", lane, capacity[lane]));
+            end
+        end
+        wait_edges(60);
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lookups_accepted[lane] != capacity[lane]) begin
+                bench_fail($sformatf("lane %0d accepted a lookup while full", lane));
+            end
+        end
+        if (invals_total != 0) begin
+            bench_fail("an invalidation was taken while l2_inval_ready was low");
+        end
+
+        // Release the lanes one at a time
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 0;
+            wait_edges(40);
+        end
+
+        // Random back-pressure, all hits
+        $display("edge %0d: random back-pressure on every lane", edge_count);
+        for (int step = 0; step < 12; step++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                inval_ready_pct[lane] = rand_range(20, 90);
+                lookup_stream_pct[lane] = rand_range(30, 100);
+            end
+            wait_edges(250);
+        end
+        set_streams(0, 0, 100);
+        wait_inputs_taken(400);
+        wait_lookups_done(400);
+
+        // Mixed hits and misses in a walk
+        $display("edge %0d: walk with mixed hits and misses under back-pressure", edge_count);
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+        for (int j = 0; j < 96; j++) begin
+            inserts.push_back(rand40());
+        end
+        insert_and_wait(inserts);
+        acquire(300);
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_ready_pct[lane] = 35;
+        end
+        walk = inserts;
+        shuffle(walk);
+        fork
+            walk_lookups(walk, 60);
+            begin
+                wait_edges(100);
+                inval_force_low[2] = 1;
+                wait_edges(300);
+                inval_force_low[2] = 0;
+            end
+        join
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_ready_pct[lane] = 100;
+        end
+        walk_end(2000);
+    endtask
+
+    // Unexpected commands and the reserved opcode in every state
+    task automatic test_commands();
+        int tag_list[$];
+        int errors_expected [int];
+        int tag;
+        int walk_tag;
+        watchdog_edges = 14000;
+        #(1.0);
+        reset_pulse(1, 1, CORE_RESET_MIN_NS);
+        wait_online(40);
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+
+        // During the sweep after reset
+        $display("edge %0d: commands during the sweep after reset", edge_count);
+        errors_expected[send_command(OP_WALK_END, 0, 0)] = 1;
+        tag = send_command(OP_ACQUIRE, 0, 0);
+        errors_expected[tag] = 0;
+        errors_expected[send_command(OP_ACQUIRE, 0, 0)] = 1;
+        errors_expected[send_command(OP_WALK_END, 0, 0)] = 1;
+        errors_expected[send_command(OP_RESERVED, 13, 2)] = 1;
+        errors_expected[send_command(OP_RELEASE, 17, 1)] = 0;
+        check_errors(errors_expected, 800);
+
+        // In the walk
+        $display("edge %0d: commands during the walk", edge_count);
+        errors_expected[send_command(OP_ACQUIRE, 0, 0)] = 1;
+        errors_expected[send_command(OP_RESERVED, 63, 3)] = 1;
+        check_errors(errors_expected, 200);
+
+        // In the flush, with hits stalled on lane 0
+        $display("edge %0d: commands during a flush held by l2_inval_ready", edge_count);
+        inval_force_low[0] = 1;
+        for (int j = 0; j < 4; j++) begin
+            lookup_queue[0].push_back(rand40());
+        end
+        wait_inputs_taken(100);
+        walk_tag = send_command(OP_WALK_END, 0, 0);
+        wait_tag_accepted(walk_tag, 100);
+        errors_expected[send_command(OP_ACQUIRE, 0, 0)] = 1;
+        errors_expected[send_command(OP_WALK_END, 0, 0)] = 1;
+        errors_expected[send_command(OP_RESERVED, 1, 1)] = 1;
+        check_errors(errors_expected, 200);
+        wait_edges(150);
+        if (tag_done[walk_tag]) begin
+            bench_fail("WALK_END completed while its hits were stalled");
+        end
+        inval_force_low[0] = 0;
+        expect_completion(walk_tag, 0, 300, "WALK_END");
+
+        // In the sweep after the walk
+        $display("edge %0d: commands during the sweep after a walk", edge_count);
+        errors_expected[send_command(OP_WALK_END, 0, 0)] = 1;
+        check_errors(errors_expected, 200);
+        acquire(1500);
+        walk_end(300);
+        wait_filter_idle(700);
+
+        // Idle, then an ACQUIRE followed at once by a second
+        $display("edge %0d: commands in IDLE and DRAIN", edge_count);
+        errors_expected[send_command(OP_WALK_END, 0, 0)] = 1;
+        errors_expected[send_command(OP_RESERVED, 0, 0)] = 1;
+        errors_expected[send_command(OP_ACQUIRE, 0, 0)] = 0;
+        errors_expected[send_command(OP_ACQUIRE, 0, 0)] = 1;
+        check_errors(errors_expected, 400);
+        errors_expected[send_command(OP_RESERVED, 5, 0)] = 1;
+        errors_expected[send_command(OP_WALK_END, 0, 0)] = 0;
+        check_errors(errors_expected, 400);
+
+        // Error completions against a stalling completion port
+        $display("edge %0d: error completions with fn_cpl_ready at 40%%", edge_count);
+        wait_filter_idle(700);
+        cpl_ready_pct = 40;
+        for (int j = 0; j < 24; j++) begin
+            case (j % 3)
+                0: errors_expected[send_command(OP_RESERVED, rand_range(0, 63), rand_range(0, 3))] = 1;
+                1: errors_expected[send_command(OP_WALK_END, rand_range(0, 63), rand_range(0, 3))] = 1;
+                default: errors_expected[send_command(OP_RELEASE, 30 + j, j % 4)] = 0;
+            endcase
+        end
+        check_errors(errors_expected, 1000);
+        cpl_ready_pct = 100;
+        begin
+            logic [31:0] data;
+            apb_read(ADDR_CNT_ERROR, data);
+            apb_read(ADDR_CNT_ACQUIRE, data);
+            apb_read(ADDR_CNT_RELEASE, data);
+        end
+    endtask
+
+    task automatic check_errors(ref int expected [int], input int limit);
+        foreach (expected[tag]) begin
+            expect_completion(tag, expected[tag][0], limit, "command");
+        end
+        expected.delete();
+    endtask
+
+    // Walk and flush with notices arriving and invalidations stalled across WALK_END
+    task automatic test_epoch();
+        int unsigned acquire_edge;
+        int unsigned second_edge;
+        int          tag;
+        int          walk_tag;
+        logic [39:0] first_set[$];
+        logic [39:0] second_set[$];
+        logic [39:0] tail[$];
+        watchdog_edges = 25000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+
+        // Notices and missing lookups in IDLE
+        $display("edge %0d: notices and lookups in IDLE", edge_count);
+        notice_logging = 1;
+        set_streams(40, 60, 70);
+        wait_edges(400);
+
+        // ACQUIRE with a notice on both lanes at every edge around its acceptance
+        notice_stream_pct[0] = 100;
+        notice_stream_pct[1] = 100;
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_stream_pct[lane] = 100;
+        end
+        tag = send_command(OP_ACQUIRE, 0, 0);
+        expect_completion(tag, 0, 400, "ACQUIRE");
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_stream_pct[lane] = 0;
+        end
+        acquire_edge = tag_accept_edge[tag];
+        notice_stream_pct[0] = 60;
+        notice_stream_pct[1] = 60;
+        foreach (notice_log[j]) begin
+            if (notice_log[j].accept_edge <= acquire_edge) begin
+                first_set.push_back(notice_log[j].addr);
+            end
+        end
+        $display("edge %0d: walking %0d lines noticed before the ACQUIRE", edge_count, first_set.size());
+
+        // Walk under back-pressure, the last hits stalled across WALK_END
+        shuffle(first_set);
+        for (int j = 0; j < 8; j++) begin
+            tail.push_back(first_set.pop_back());
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_ready_pct[lane] = 50;
+        end
+        walk_lookups(first_set, 30);
+        wait_lookups_done(2000);
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 1;
+        end
+        walk_lookups(tail, 0);
+        walk_tag = send_command(OP_WALK_END, 0, 0);
+        wait_tag_accepted(walk_tag, 100);
+        $display("edge %0d: WALK_END accepted with l2_inval_ready low on every lane", edge_count);
+        wait_edges(300);
+        if (tag_done[walk_tag]) begin
+            bench_fail("WALK_END completed while l2_inval_ready was low and hits were owed");
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 0;
+            inval_ready_pct[lane] = 80;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_stream_pct[lane] = 30;
+        end
+        expect_completion(walk_tag, 0, 600, "WALK_END");
+        wait_edges(200);
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_stream_pct[lane] = 0;
+        end
+        wait_filter_idle(700);
+
+        // The swept lines must now miss
+        $display("edge %0d: lines of the swept epoch looked up in IDLE", edge_count);
+        tail = first_set[0:15];
+        walk_lookups(tail, 0);
+        wait_edges(60);
+
+        // Second walk over the notices taken during the first
+        notice_stream_pct[0] = 100;
+        notice_stream_pct[1] = 100;
+        tag = send_command(OP_ACQUIRE, 0, 0);
+        expect_completion(tag, 0, 400, "ACQUIRE");
+        second_edge = tag_accept_edge[tag];
+        foreach (notice_log[j]) begin
+            if (notice_log[j].accept_edge > acquire_edge && notice_log[j].accept_edge <= second_edge) begin
+                second_set.push_back(notice_log[j].addr);
+            end
+        end
+        $display("edge %0d: walking %0d lines noticed between the two ACQUIREs", edge_count, second_set.size());
+        shuffle(second_set);
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_ready_pct[lane] = 60;
+        end
+        for (int j = 0; j < second_set.size(); j++) begin
+            lookup_queue[j % 4].push_back(second_set[j]);
+        end
+
+        // WALK_END while hitting lookups are still being accepted
+        while (lookup_queue[0].size() > 6) begin
+            @(core_sampled);
+        end
+        walk_tag = send_command(OP_WALK_END, 0, 0);
+        wait_tag_accepted(walk_tag, 200);
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 1;
+        end
+        wait_edges(80);
+        for (int lane = 0; lane < 4; lane++) begin
+            inval_force_low[lane] = 0;
+        end
+        expect_completion(walk_tag, 0, 800, "WALK_END");
+        notice_logging = 0;
+        set_streams(0, 0, 100);
+        wait_filter_idle(700);
+        begin
+            logic [31:0] data;
+            quiesce();
+            apb_read(ADDR_CNT_NOTICE, data);
+            apb_read(ADDR_CNT_LOOKUP, data);
+            apb_read(ADDR_CNT_INVAL, data);
+            apb_read(ADDR_CNT_ACQUIRE, data);
+        end
+    endtask
+
+    // One bank hammered by inserts and lookups during the sweep
+    task automatic test_sweep_hammer();
+        logic [39:0] first_line;
+        logic [39:0] second_line;
+        logic [39:0] lines[$];
+        int          bank;
+        int          tag;
+        int          wait_edges_acquire;
+        watchdog_edges = 15000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+        bank = 6;
+
+        for (int round = 0; round < 2; round++) begin
+            first_line = address_in_bank(bank);
+            second_line = address_in_bank(bank);
+            acquire(300);
+            $display("edge %0d: round %0d, bank %0d hammered by both notice lanes and every lookup lane", edge_count, round, bank);
+            notice_hammer_addr[0] = first_line;
+            notice_hammer_addr[1] = second_line;
+            notice_hammer[0] = 1;
+            notice_hammer[1] = 1;
+            for (int lane = 0; lane < 4; lane++) begin
+                lookup_stream_bank[lane] = bank;
+                lookup_stream_pct[lane] = 100;
+            end
+            wait_edges(50);
+            walk_end(600);
+            if (round == 1) begin
+                wait_edges(100);
+            end
+            tag = send_command(OP_ACQUIRE, 0, 0);
+            wait_tag(tag, 1200, "ACQUIRE");
+            wait_edges_acquire = int'(tag_done_edge[tag] - tag_accept_edge[tag]);
+            $display("edge %0d: ACQUIRE waited %0d edges for the sweep", edge_count, wait_edges_acquire);
+            if (wait_edges_acquire > 512 + 64) begin
+                bench_fail($sformatf("ACQUIRE waited %0d edges, the sweep must end within 512", wait_edges_acquire));
+            end
+            for (int lane = 0; lane < 4; lane++) begin
+                lookup_stream_pct[lane] = 0;
+                lookup_stream_bank[lane] = -1;
+            end
+            wait_edges(100);
+            notice_hammer[0] = 0;
+            notice_hammer[1] = 0;
+            lines.delete();
+            for (int lane = 0; lane < 4; lane++) begin
+                lines.push_back(first_line);
+            end
+            for (int lane = 0; lane < 4; lane++) begin
+                lines.push_back(second_line);
+            end
+            walk_lookups(lines, 50);
+            wait_lookups_done(300);
+            walk_end(300);
+            wait_filter_idle(700);
+        end
+    endtask
+
+    // Seed change with the filter disabled, then a core reset before a walk
+    task automatic test_seed_reset();
+        logic [39:0] line;
+        logic [39:0] lines[$];
+        logic [39:0] seed_value;
+        watchdog_edges = 25000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+
+        // Insert, disable, change the seed, enable, walk
+        line = rand40();
+        lines.push_back(line);
+        insert_and_wait(lines);
+        $display("edge %0d: line %h inserted, filter disabled, seed changed, filter enabled", edge_count, line);
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+        seed_value = rand40();
+        configure(seed_value, CTRL_FILTER_EN | CTRL_COUNT_EN);
+        begin
+            logic [31:0] status;
+            apb_read(ADDR_STATUS, status);
+        end
+        acquire(300);
+        for (int j = 0; j < 11; j++) begin
+            lines.push_back(rand40());
+        end
+        walk_lookups(lines, 0);
+        wait_lookups_done(300);
+        walk_end(300);
+        wait_filter_idle(700);
+        acquire(300);
+        lines.delete();
+        for (int j = 0; j < 12; j++) begin
+            lines.push_back(rand40());
+        end
+        walk_lookups(lines, 0);
+        walk_end(300);
+        wait_filter_idle(700);
+
+        // Seed write during traffic
+        $display("edge %0d: seed written during lookups and notices", edge_count);
+        set_streams(50, 30, 80);
+        wait_edges(100);
+        seed_value = rand40();
+        hash_seed = seed_value;
+        apb_write(ADDR_SEED_LO, seed_value[31:0]);
+        apb_write(ADDR_SEED_HI, {24'b0, seed_value[39:32]});
+        wait_edges(100);
+        set_streams(0, 0, 100);
+        wait_inputs_taken(200);
+        acquire(300);
+        lines.delete();
+        for (int j = 0; j < 16; j++) begin
+            lines.push_back(rand40());
+        end
+        walk_lookups(lines, 0);
+        walk_end(600);
+        wait_filter_idle(700);
+        acquire(300);
+        walk_end(300);
+        wait_filter_idle(700);
+
+        // Core reset with a line inserted, then enable and walk
+        line = rand40();
+        lines.delete();
+        lines.push_back(line);
+        insert_and_wait(lines);
+        $display("edge %0d: line %h inserted before a core reset", edge_count, line);
+        wait_edges(20);
+        reset_pulse(1, 0, CORE_RESET_MIN_NS);
+        forget_commands();
+        link_clear();
+        wait_online(100);
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        wait_lanes_ready(400);
+        acquire(300);
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_queue[lane].push_back(line);
+        end
+        wait_inputs_taken(100);
+        wait_lookups_done(300);
+        walk_end(300);
+    endtask
+
+    // Counting tables hold stale words across a core reset
+    task automatic test_stale_tables();
+        int contexts[$];
+        int order [4];
+        int tags[$];
+        int ctx;
+        watchdog_edges = 20000;
+        contexts = '{3, 7, 12, 40, 63};
+        power_on();
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+        ack_pct = 100;
+        ack_delay_min = 2;
+        ack_delay_max = 12;
+
+        // Fill the table words of the chosen contexts
+        $display("edge %0d: filling the counting tables before reset", edge_count);
+        foreach (contexts[j]) begin
+            for (int round = 0; round < 40; round++) begin
+                for (int scope = 0; scope < 4; scope++) begin
+                    tap_queue.push_back('{ctx: contexts[j], scope: (scope + round) % 4});
+                end
+            end
+        end
+        wait_inputs_taken(2000);
+        wait_acks_done(1000);
+
+        for (int round = 0; round < 2; round++) begin
+            reset_pulse(1, 0, CORE_RESET_MIN_NS);
+            forget_commands();
+            link_clear();
+            wait_online(100);
+            apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+            $display("edge %0d: round %0d, first writes of each word on different scopes", edge_count, round);
+
+            // Issue word first written on order[0], ack word on order[1]
+            tags.delete();
+            foreach (contexts[j]) begin
+                ctx = contexts[j];
+                for (int k = 0; k < 4; k++) begin
+                    order[k] = k;
+                end
+                for (int k = 3; k > 0; k--) begin
+                    int other;
+                    int swap;
+                    other = rand_range(0, k);
+                    swap = order[k];
+                    order[k] = order[other];
+                    order[other] = swap;
+                end
+                for (int k = 0; k < 4; k++) begin
+                    if (k != 1) begin
+                        ack_hold[ctx * 4 + order[k]] = 1;
+                    end
+                end
+                for (int k = 0; k < 4; k++) begin
+                    tap_queue.push_back('{ctx: ctx, scope: order[k]});
+                end
+            end
+            wait_inputs_taken(200);
+            wait_edges(40);
+            foreach (contexts[j]) begin
+                for (int scope = 0; scope < 4; scope++) begin
+                    tags.push_back(send_release(contexts[j], scope));
+                end
+            end
+            wait_inputs_taken(400);
+            wait_edges(200);
+
+            // Free the held acks one key at a time
+            foreach (contexts[j]) begin
+                for (int scope = 0; scope < 4; scope++) begin
+                    ack_hold[contexts[j] * 4 + scope] = 0;
+                    wait_edges(30);
+                end
+            end
+            wait_commands_idle(2000);
+
+            // Dense traffic on the same contexts
+            tap_key_low = contexts[round * 2] * 4;
+            tap_key_span = 4;
+            tap_pct = 100;
+            release_traffic(1500, 8, 0);
+            tap_pct = 0;
+            wait_acks_done(1000);
+            wait_commands_idle(2000);
+        end
+    endtask
+
+    // Each reset alone and both together in mid-traffic, with accesses right after
+    task automatic start_traffic();
+        set_streams(50, 50, 80);
+        cpl_ready_pct = 80;
+        tap_key_low = 0;
+        tap_key_span = 32;
+        tap_pct = 60;
+        ack_pct = 100;
+        traffic_on = 1;
+        apb_background = 1;
+        fork
+            release_background(20, 30);
+            apb_background_reads();
+        join_none
+    endtask
+
+    task automatic core_reset_in_traffic(input bit with_apb);
+        int key;
+        int tag;
+        tap_pct = 0;
+        wait_acks_done(1000);
+        tap_junk = 1;
+        ack_junk = 1;
+        key = 33 * 4 + 1;
+        if (with_apb) begin
+            apb_background = 0;
+            while (apb_busy) begin
+                @(posedge pclk);
+            end
+        end
+        command_at_online_edge = 0;
+        ack_zero_taken = 0;
+        reset_pulse(1, with_apb, CORE_RESET_MIN_NS);
+        forget_commands();
+        link_clear();
+
+        // Every port has a transfer waiting from the release edge on
+        void'(send_release(60, 3));
+        for (int lane = 0; lane < 4; lane++) begin
+            lookup_queue[lane].push_back(rand40());
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            notice_queue[lane].push_back(rand40());
+        end
+        ack_zero_pending = 1;
+
+        // Taps from the release edge on: only those at edges with fn_online high count
+        ack_hold[key] = 1;
+        for (int j = 0; j < 8; j++) begin
+            tap_queue.push_back('{ctx: key / 4, scope: key % 4});
+        end
+        if (with_apb) begin
+            apb_first_access();
+        end
+        wait_online(20);
+        wait_edges(8);
+        tap_junk = 0;
+        ack_junk = 0;
+        if (!command_at_online_edge || !ack_zero_taken) begin
+            bench_fail("no command was accepted at edge R + 4, the first edge after a core reset that accepts one");
+        end
+        $display("edge %0d: %0d taps counted from the first online edge", edge_count, taps_counted[key]);
+        tag = send_release(key / 4, key % 4);
+        wait_tag_accepted(tag, 400);
+        wait_edges(150);
+        if (tag_done[tag]) begin
+            bench_fail("release completed with its writes held unacknowledged");
+        end
+        ack_hold[key] = 0;
+        wait_tag(tag, 1200, "release after reset");
+        configure(hash_seed, CTRL_FILTER_EN | CTRL_COUNT_EN);
+        tap_pct = 60;
+        if (with_apb) begin
+            apb_background = 1;
+            fork
+                apb_background_reads();
+            join_none
+        end
+    endtask
+
+    // An APB read whose setup phase is at the first pclk edge with presetn high
+    task automatic apb_first_access();
+        logic [31:0] data;
+        bit          slverr;
+        bit          aborted;
+        apb_busy = 1;
+        apb_transfer(0, ADDR_SEED_LO, '0, 0, data, slverr, aborted);
+        apb_busy = 0;
+    endtask
+
+    task automatic apb_reset_in_traffic();
+        logic [31:0] data;
+        bit          slverr;
+        bit          aborted;
+        while (!(apb_psel && apb_penable)) begin
+            @(posedge pclk);
+        end
+        apb_background = 0;
+        @(posedge pclk);
+        #(PCLK_PERIOD_NS / 4.0);
+        presetn = 1'b0;
+        $display("edge %0d: APB reset during a transfer", edge_count);
+        repeat (4) @(posedge pclk);
+        #(PCLK_PERIOD_NS / 4.0);
+        while (apb_busy) begin
+            #(PCLK_PERIOD_NS);
+        end
+        apb_busy = 1;
+        presetn = 1'b1;
+        apb_transfer(0, ADDR_SEED_LO, '0, 1, data, slverr, aborted);
+        apb_busy = 0;
+        if (slverr || data != hash_seed[31:0]) begin
+            bench_fail($sformatf("first read after APB reset gives %h pslverr %b, expected %h", data, slverr, hash_seed[31:0]));
+        end
+        apb_background = 1;
+        fork
+            apb_background_reads();
+        join_none
+    endtask
+
+    task automatic test_reset_traffic();
+        watchdog_edges = 30000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        wait_lanes_ready(400);
+        start_traffic();
+        wait_edges(1500);
+        for (int round = 0; round < 2; round++) begin
+            $display("edge %0d: round %0d, core reset alone in mid-traffic", edge_count, round);
+            core_reset_in_traffic(0);
+            wait_edges(rand_range(300, 800));
+            apb_reset_in_traffic();
+            wait_edges(rand_range(300, 800));
+            $display("edge %0d: round %0d, both resets in mid-traffic", edge_count, round);
+            core_reset_in_traffic(1);
+            wait_edges(rand_range(300, 800));
+        end
+        traffic_on = 0;
+        apb_background = 0;
+        set_streams(0, 0, 100);
+        while (apb_busy) begin
+            @(posedge pclk);
+        end
+    endtask
+
+    // Register map, then resets at the minimum length in each cycle of an APB transfer
+    task automatic test_reset_apb();
+        logic [31:0] data;
+        bit          slverr;
+        bit          aborted;
+        int unsigned start_pclk;
+        int          transfer_cycles;
+        logic [31:0] seed_low;
+        watchdog_edges = 45000;
+        power_on();
+
+        // Register map
+        $display("edge %0d: register map", edge_count);
+        apb_write(ADDR_CTRL, 32'hffff_ffff);
+        apb_expect(ADDR_CTRL, 32'h3, "CTRL");
+        apb_write(ADDR_CTRL, 32'h0);
+        apb_write(ADDR_SEED_HI, 32'hffff_ffab);
+        apb_expect(ADDR_SEED_HI, 32'h0000_00ab, "SEED_HI");
+        apb_write(ADDR_SEED_LO, 32'h1234_5678);
+        apb_expect(12'h00b, 32'h1234_5678, "SEED_LO at byte offset 3");
+        apb_write(ADDR_STATUS, 32'hffff_ffff);
+        apb_read(12'h028, data);
+        apb_read(12'h100, data);
+        apb_read(12'hffc, data);
+        apb_write(12'h030, 32'h5555_5555);
+        for (logic [11:0] addr = ADDR_CNT_RELEASE; addr <= ADDR_CNT_ERROR; addr += 4) begin
+            apb_write(addr, rand32());
+            apb_read(addr, data);
+        end
+        apb_write(ADDR_CNT_NOTICE, 32'hffff_fffe);
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+        wait_lanes_ready(400);
+        for (int j = 0; j < 4; j++) begin
+            notice_queue[j % 2].push_back(rand40());
+        end
+        wait_inputs_taken(100);
+        wait_edges(20);
+        apb_expect(ADDR_CNT_NOTICE, 32'h2, "CNT_NOTICE after wrap");
+
+        // Length of one transfer
+        start_pclk = pclk_count;
+        apb_read(ADDR_SEED_LO, data);
+        transfer_cycles = int'(pclk_count - start_pclk);
+        $display("edge %0d: one APB read takes %0d pclk cycles", edge_count, transfer_cycles);
+        set_streams(30, 30, 90);
+
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int step = 0; step <= transfer_cycles + 1; step++) begin
+                bit core;
+                bit apb;
+                bit hold;
+                core = kind != 1;
+                apb = kind != 0;
+                hold = apb && step % 2 == 1;
+                seed_low = rand32();
+                hash_seed[31:0] = seed_low;
+                apb_write(ADDR_SEED_LO, seed_low);
+
+                // Reset placed a step of one pclk period and 0.37 ns further into each transfer
+                apb_lock();
+                apb_hold_in_reset = hold;
+                fork
+                    apb_transfer(step[0], step[0] ? ADDR_SEED_HI : ADDR_SEED_LO, rand32(), 0, data, slverr, aborted);
+                    begin
+                        while (!apb_psel) begin
+                            #(0.1);
+                        end
+                        #(step * PCLK_PERIOD_NS + step * 0.37);
+                        reset_pulse(core, apb, apb && !core ? APB_RESET_MIN_NS : CORE_RESET_MIN_NS);
+                        if (apb && !hold) begin
+                            wait (apb_psel == 1'b0);
+                            apb_transfer(0, ADDR_SEED_LO, '0, 1, data, slverr, aborted);
+                        end else if (!apb) begin
+                            wait (apb_psel == 1'b0);
+                            apb_transfer(0, ADDR_CNT_LOOKUP, '0, 0, data, slverr, aborted);
+                        end
+                    end
+                join
+                apb_hold_in_reset = 0;
+                apb_busy = 0;
+                if (core) begin
+                    forget_commands();
+                    link_clear();
+                    wait_online(100);
+                    wait_edges(8);
+                end
+                apb_read(ADDR_SEED_LO, data);
+                if (!core && data != seed_low) begin
+                    bench_fail($sformatf("SEED_LO reads %h after an APB reset, expected %h", data, seed_low));
+                end
+                if (core && data != 0) begin
+                    bench_fail($sformatf("SEED_LO reads %h after a core reset, expected 0", data));
+                end
+                configure(rand40(), CTRL_COUNT_EN);
+                apb_read(ADDR_SEED_HI, data);
+                apb_read(ADDR_CTRL, data);
+            end
+            $display("edge %0d: %s reset placed in each of %0d cycles of a transfer", edge_count,
+                     kind == 0 ? "core" : kind == 1 ? "APB" : "core and APB", transfer_cycles + 2);
+        end
+        set_streams(0, 0, 100);
+    endtask
+
+    initial begin
+        #0.002;
+        $display("test %s, clk period %.3f ns, pclk period %.1f ns", test_name, period_ns, PCLK_PERIOD_NS);
+        model.check_hash_examples();
+        case (test_name)
+            "workload":      test_workload();
+            "latency":       test_latency();
+            "release":       test_release();
+            "hold_full":     test_hold_full();
+            "rob_full":      test_rob_full();
+            "commands":      test_commands();
+            "epoch":         test_epoch();
+            "sweep_hammer":  test_sweep_hammer();
+            "seed_reset":    test_seed_reset();
+            "stale_tables":  test_stale_tables();
+            "reset_traffic": test_reset_traffic();
+            "reset_apb":     test_reset_apb();
+            default: bench_fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule

@@ -1,0 +1,184 @@
+avellino-rfa integration notes
+==============================
+
+avellino-rfa sits at one coherent die-to-die port, between the port's L2 slice,
+its fence command source, its write path and its link layer. Each compute die
+carries four copies, one per port. The block is one flat hard macro with 19
+SRAM macros inside, and it needs two clocks, two resets, an APB3 bus and a
+scan interface. What the ports and registers do is given in the interface
+specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Clock
+     - Pin edge
+     - Period
+     - Notes
+   * - ``clk``
+     - west
+     - 1.111 ns
+     - Core clock, 900 MHz. All ports except the APB and scan ports are
+       timed to it.
+   * - ``pclk``
+     - east
+     - 10 ns
+     - APB clock, 100 MHz, asynchronous to ``clk``. Only the APB ports and
+       scan chain 8 are timed to it.
+
+The two clocks need no phase relation, and the crossings between them are
+synchronized inside the block. In scan shift both clocks run at 10 ns. Both
+clocks must run during a reset, because the resets act synchronously.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously.
+Each is synchronized inside the block by two flops of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 4 ``pclk`` + 4 ``clk`` periods (44.5 ns)
+     - All core pipelines, both counting tables, outstanding releases,
+       lookups in flight, the filter, CTRL, the seed and the counters
+   * - ``presetn``
+     - 4 ``pclk`` periods (40 ns)
+     - The APB interface and its half of the clock-crossing handshake only
+
+At power-up, assert both resets together, with both clocks running, for at
+least 44.5 ns. They can be released in either order.
+
+A core reset of a running port must follow this order:
+
+#. Stop the tapped writes of the port and wait until all of them have been
+   acknowledged. If you cannot wait, reset the port's link layer together
+   with the block.
+#. Assert ``rst_n`` for at least 44.5 ns. APB accesses in this time fail with
+   ``apb_pslverr`` and have no effect.
+#. Release ``rst_n`` and wait for ``fn_online``. Taps and acknowledgments are
+   counted from the first edge at which it is high.
+#. Read STATUS until the read completes without ``apb_pslverr`` and shows
+   bit 0 (online) set, because the APB side learns of the end of the core
+   reset a few ``pclk`` cycles late. Then write the seed and CTRL (FILTER_EN,
+   COUNT_EN). After a core reset the filter is disabled and all lookups hit
+   until you do this.
+   The lookup and notice lanes open by themselves once the sweep after reset
+   has ended, about 260 ``clk`` cycles after ``rst_n`` rises.
+
+An APB reset can be applied at any time and leaves the core running with its
+configuration.
+
+Integration rules
+-----------------
+
+The block does not check the rules listed in the interface specification,
+section Integration rules. In short, the write tap and the acknowledgment input
+each need at least one idle cycle in every 16, acknowledgments of one context
+and scope must arrive in issue order, the link layer must acknowledge a remote
+write only after its notice has been accepted on ``ln_notice``, and a core
+reset follows the order above. The tap and the acknowledgment have no ready,
+so the block can never hold them back. The link layer meets the duty rule by
+coalescing acknowledgments through the 4-bit count field.
+
+Pins and budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 22
+
+   * - Edge
+     - Ports
+     - Delay budget
+     - Clock
+   * - North
+     - ``l2_lookup_*`` and ``l2_inval_*``, lane 0 to lane 3 from west to east,
+       each lane's lookup pins ahead of its invalidation pins
+     - 445 ps
+     - ``clk``
+   * - South
+     - ``ln_ack_*``, then ``ln_notice_*`` lane 0 and lane 1, from west to
+       east
+     - 610 ps
+     - ``clk``
+   * - West
+     - ``fn_cmd_*``, ``fn_cpl_*``, ``clk``, ``rst_n``, ``fn_online``,
+       ``fn_wtap_*``, from north to south
+     - 500 ps
+     - ``clk``
+   * - East
+     - ``apb_*``, ``pclk``, ``presetn``, from north to south
+     - 5 ns
+     - ``pclk``
+   * - East
+     - ``scan_en``, then ``scan_in`` and ``scan_out`` of each chain, below
+       the APB pins
+     - 4 ns, mode ``shift`` only
+     - shift clock
+
+Each budget is the input or output delay outside the block in mode ``func``,
+with a BUFx2_ASAP7_75t_R driver and a 10 fF load at each pin. No output
+depends combinationally on an input. The pins are on M5 on the north and south
+edges and on M6 on the east and west edges. Signals use M1 to M7, and M8 and
+M9 carry the power mesh.
+
+Power
+-----
+
+The block expects to be fed from micro-bump sites above its M9 straps, VDD and
+VSS each on a 50 um pitch, offset from each other by half a pitch, and each
+16 um wide. The static IR drop limit
+of the block is 2% per rail, measured from those sites. If the block is fed
+through a grid of your own instead, your drop adds to the block's, and the 2%
+must be shared between the levels.
+
+Views
+-----
+
+The Makefile builds these views from the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout. The kit's SRAM macros have no layout and appear as empty
+       cells of the same names.
+   * - LEF
+     - Abstract with pins, obstructions on M1 to M7, and the power pins on M9
+   * - Liberty
+     - Timing model of the ports, one file per corner (SS and FF), written
+       from an SDC without the clock port's driving cell
+   * - Netlist
+     - Final Verilog netlist with scan inserted
+   * - SPEF
+     - Parasitics of the final layout, one file per corner
+   * - SDC
+     - Constraints of modes ``func`` and ``shift``
+
+The SRAM views of the kit are typical only, and the timing through the macros in
+the Liberty and SPEF-based timing is an estimate.
+
+Scan
+----
+
+The block has 9 scan chains of SDFH flops. Chains 0 to 7 are clocked by
+``clk`` and chain 8 by ``pclk``, and each chain runs from ``scan_in[i]`` to
+``scan_out[i]``. Drive ``scan_en`` high to shift, at 100 MHz on both clocks,
+and hold it low in functional mode. It also drives the test enable of each
+clock gate, which lets all flops shift. The flop output QN inverts the data at
+each stage, and a chain's output is the shifted pattern inverted when the chain
+has an odd length. The chain lengths are given by the scan insertion report of the
+final netlist.

@@ -1,0 +1,16 @@
+# avellino_rfa global placement
+
+source flow/settings.tcl
+source flow/load.tcl
+open_stage 2_5_pdn
+set_flow_dont_use
+
+# Place the standard cells
+global_placement -density $place_density -skip_io
+
+# Stitch the scan chains along the placement
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_cell_usage "global placement"
+save_stage 3_3_place_gp

@@ -1,0 +1,50 @@
+# Flow settings by stage
+
+# Libraries
+set platform_dir $::env(PLATFORM_DIR)
+set vt_flavours {LVT RVT SLVT}
+set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+set site_name asap7sc7p5t
+
+# Floorplan
+# Utilization counts standard cells with taps and the macros over the core area.
+set core_utilization 0.56
+set aspect_minimum 1.0
+set aspect_maximum 1.25
+set core_margin 1.08
+
+# Macro placement
+set bank_channel 16.0
+set channel_minimum 14.0
+set macro_row_halo 1.0
+set macro_orientations {R0 MY MX R180}
+
+# Pins
+set pin_layer_north_south M5
+set pin_layer_east_west M6
+set pin_depth 0.24
+
+# Taps
+# The kit allows 30 um from a cell to its tap, so taps every 25 um leave room.
+set tap_distance 25
+
+# Routing
+set signal_layer_minimum M2
+set signal_layer_maximum M7
+set clock_layer_minimum M4
+set power_layers {M8 M9}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set mesh_width 1.0
+set mesh_offset 1.35
+set m9_pitch 5.4
+
+# Placement
+set place_density 0.60
+set utilization_ceiling 0.65
+
+# Scan
+set scan_chains {clk {0 1 2 3 4 5 6 7} pclk {8}}
+set scan_band_height 6.0

@@ -120,3 +120,12 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Placement checks for CI: unconstrained endpoints, unmatched constraints, macros and supplies
+check-place: stage-detail-place
+	@echo "flow: checking the placement"
+	@FLOW_BUILD=$(BUILD) $(OPENROAD) flow/check_place.tcl > $(BUILD)/logs/3_check.log 2>&1; status=$$?; \
+	grep "check-place:" $(BUILD)/logs/3_check.log; \
+	if grep -E "\[(WARNING|ERROR) STA-[0-9]+\]" $(BUILD)/logs/3_check.log; then \
+		echo "check-place: FAIL the constraints name objects that do not exist"; exit 1; fi; \
+	exit $$status

@@ -3,9 +3,12 @@ avellino-rfa design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
-R10 come from the review of the first plan. S1 to S5 come from the review of
-the interface decisions that followed it. Each fix is part of the design plan
-and the interface specification.
+R10 come from the review of the first plan. S1 to S5 come from a second review
+of the revised plan, in which it was read against the requirements and nothing
+was run. F1 to F3 are findings of the protocol models that changed the
+specification, and F4 is a case that the testbench found in the first RTL of
+the epoch control. Each fix is part of the design plan and the interface
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -110,46 +113,87 @@ and the interface specification.
      - Three levels of 4:1 and an AND4, about 525 ps of the period
      - Placed timing of the SRAM-to-hit-register paths
    * - S1
-     - A held release passes its check while ``fn_cpl_ready`` is low. If the
-       completion waits longer than the window of 32,768 acknowledgments, its
-       next check fails and the release never completes.
+     - A held release passes its check while ``fn_cpl_ready`` is low. As it
+       waits, later acknowledgments of its context and scope carry the ack
+       count 32,768 past its snapshot, the modular compare then reads the
+       snapshot as not reached, and the release hangs.
      - major
-     - An entry whose check has passed is marked done and completes when the
-       completion port is free, whatever the count does afterwards.
-     - ``+test=release`` (a done release held at the completion port)
+     - Each hold entry has a done flag, set by the first passing check and
+       kept until the completion handshake. The other entries are still
+       checked while the completion port is blocked.
+     - Release control RTL. The counting model did not reach variant C5
+       (done flag removed) within 240 s, so the evidence is
+       ``+test=release``. It holds ``fn_cpl_ready`` low for 36,000 edges
+       after a release's acknowledgments, while (*A* − *S*) mod
+       2\ :sup:`16` reaches 33,763.
    * - S2
-     - Releases that have passed their check but wait for the completion port
-       were not counted as outstanding. With the port stalled, more than 32
-       releases can be accepted and one completion is lost.
-     - major
-     - At most 32 releases are outstanding from acceptance to completion, and
-       ``fn_cmd_ready`` is low while 32 are.
-     - ``+test=hold_full`` (releases at the limit with a stalling completion
-       port)
-   * - S3
-     - A core reset clears the filter. A remote write whose notice was
-       accepted before the reset is then missed by the first walk after it.
+     - Acknowledgments reported out of issue order within one context and
+       scope complete a release before its own write is acknowledged. The
+       block cannot detect this.
      - critical
-     - A core reset sets both all-hit flags, and the sweep after reset clears
-       neither, so each stays set until its epoch is swept after a walk.
-     - ``+test=seed_reset`` (a line inserted before a core reset)
+     - Integration rule that the link layer reports acknowledgments in issue
+       order within each context and scope
+     - Message model (variant M1 fails)
+   * - S3
+     - The sweep after a core reset cleared the all-hit flags although the
+       notices before the reset were lost. A line inserted before the reset
+       is missed by the next walk.
+     - critical
+     - A core reset sets both all-hit flags, and only the sweep after a
+       completed walk clears the flag of its epoch.
+     - Message model (variant M6 fails), ``+test=seed_reset``
    * - S4
-     - An APB access that reaches the core side during a core reset gets no
-       answer until the reset ends, so ``apb_pready`` stays low for the whole
-       reset. A ``rst_n`` pulse shorter than the ``pclk`` synchronizer's delay
-       ends before the APB side can see it, so the outcome of an access in
-       that time is not defined.
-     - major
-     - An access that starts or waits while the APB side sees the core in
-       reset completes with ``apb_pslverr``, and ``rst_n`` is held low for at
-       least 4 ``pclk`` plus 4 ``clk`` periods.
-     - ``+test=reset_apb``
+     - A write tapped just after ``rst_n`` falls, before ``fn_online``
+       falls, is discarded, but its acknowledgment is counted after the
+       reset. The ack count is then one ahead of the issue count.
+     - critical
+     - Integration rule that the issuer stops tapped writes and has all of
+       them acknowledged before ``rst_n`` falls, and issues none again until
+       ``fn_online`` has fallen and risen. Otherwise the link layer is reset
+       with the block.
+     - Message model (variant M8 fails), ``+test=reset_traffic`` for the
+       block's side
    * - S5
-     - An ACQUIRE during DRAIN, WALK or FLUSH flips the epoch again in the
-       middle of a walk, so the rest of the walk reads an epoch without the
-       notices that it must find.
+     - A remote write acknowledged before its notice is accepted lets the
+       release complete, and the walk of the next ACQUIRE can miss the line.
+     - critical
+     - Integration rule that the receiving link layer acknowledges a remote
+       write only after that write's notice handshake
+     - Message model (variant M2 fails), ``+test=epoch`` for the epoch of
+       notices near an ACQUIRE
+   * - F1
+     - Done releases completed when the scanner reached them, or lowest
+       entry first, or behind a passing scanner check. In each case a done
+       release could lose every free completion cycle and miss the
+       completion bound (model case C7).
      - major
-     - An ACQUIRE is expected only in IDLE, SWEEP and INIT, and at most one
-       can wait. Any other ACQUIRE completes at once with ``fn_cpl_err`` and
-       changes nothing.
-     - ``+test=commands``
+     - A done entry completes first, in rotation over the entries, without
+       waiting for the scanner. A release whose check passes comes next and
+       is marked done if it is not taken.
+     - Counting model. The reference model checks the 1,100-cycle bound on
+       every release in ``+test=release`` and ``+test=hold_full``.
+   * - F2
+     - A release that passes its first check while the completion port is
+       busy needs somewhere to wait. Without an entry of its own its
+       completion is lost.
+     - major
+     - Every release reserves a hold entry at acceptance, a passing one
+       included.
+     - Counting model (variant C4 fails), ``+test=hold_full``
+   * - F3
+     - A scanner that reads an entry at the edge at which the entry is
+       written, or keeps its copy of an entry that has been freed, can apply
+       a stale pass to a new occupant and mark it done early.
+     - critical
+     - The scanner picks from the flags as they were before the edge, and an
+       entry under check is not freed until its result has been applied.
+     - Counting model, ``+test=release``
+   * - F4
+     - The ACQUIRE reaches the epoch control one edge after its acceptance.
+       A notice accepted at that edge went to the retired epoch, was swept,
+       and was missing from the next walk.
+     - critical
+     - Each notice is tagged with the epoch that is current just after its
+       acceptance edge.
+     - ``+test=epoch``, whose second walk covers the notices between the
+       two ACQUIREs

@@ -329,10 +329,12 @@ holds after *e*:
   occupied and not being taken.
 
 Releases can therefore be accepted back to back, and each other command costs
-at least one cycle with ``fn_cmd_ready`` low. While ``fn_cpl_ready`` is low,
-releases are still accepted up to the limit of 32, but an ACQUIRE, WALK_END or
-reserved opcode that finds its completion path occupied keeps the port closed
-until it is passed on.
+at least one cycle with ``fn_cmd_ready`` low. An error completion that has
+entered the completion register, or that the epoch control holds, does not
+lower ``fn_cmd_ready`` while it waits for ``fn_cpl_ready``. While
+``fn_cpl_ready`` is low, releases are still accepted up to the limit of 32,
+but an ACQUIRE, WALK_END or reserved opcode that finds its completion path
+occupied keeps the port closed until it is passed on.
 
 .. list-table:: Earliest completion, with no tap, acknowledgment or held release in the way
    :header-rows: 1
@@ -362,8 +364,16 @@ and scope. The release completes with ``fn_cpl_err`` low only when
 holds, and once it holds the release completes within 1,100 cycles plus the
 cycles in which ``fn_cpl_ready`` is low. This bound needs fewer than 32,768
 writes of that context and scope outstanding at all times. A release whose
-check has passed once is marked done and completes even if later
-acknowledgments carry *A* more than 32,767 past *S*.
+check has passed once is marked done, and the mark is kept until its
+completion handshake, so it completes even if later acknowledgments carry *A*
+more than 32,767 past *S*. Held releases are still checked while
+``fn_cpl_ready`` is low.
+
+The completion register takes one completion per cycle, and its priority
+rotates between releases, ACQUIRE and WALK_END completions, and reserved
+opcodes. Among releases, a done release comes first, in rotation over the 32
+hold entries, and then a release whose check passes in that cycle. A passing
+release that is not taken is marked done.
 
 Whether a check sees an acknowledgment counted a cycle or two before it is
 free. A check that misses the acknowledgment is repeated, and the bound above

@@ -95,7 +95,9 @@ Issue reads and first checks follow acceptance order. The first check of a
 release reads the ack table and the hold queue together, and if the ack count
 has reached the snapshot the release completes at once. Otherwise the slot is
 held, and a scanner takes the held slots in turn by slot number and checks
-each again. Free ack-table read slots go to the first checks of new releases
+each again. The scanner picks from the held flags as they were before the
+edge, and a slot under check is neither held nor free until its result is
+applied. A stale result therefore never reaches a new occupant of the slot. Free ack-table read slots go to the first checks of new releases
 and to the scanner, alternately when both wait. A slot whose check has passed is
 marked done, is never checked again, and completes when the completion port
 is free. The slot is freed when its completion enters the completion register,

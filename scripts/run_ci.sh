@@ -26,11 +26,11 @@ step() {
 # Check the lock, design, bench and mutants
 step function signoff run signoff/avellino_rfa.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/function
 
-# Run the flow through global placement
-step flow make place
+# Run the flow through placement and check it
+step flow make check-place
 
 # Judge constraints and taps on the placed database
-step early signoff run signoff/avellino_rfa.toml --early build/flow/3_3_place_gp.odb -j "$jobs" --out build/ci/early
+step early signoff run signoff/avellino_rfa.toml --early build/flow/3_place.odb -j "$jobs" --out build/ci/early
 
 # Hold the placed design to the floorplan and scan targets
 step floorplan make check-floorplan

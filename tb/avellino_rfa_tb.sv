@@ -430,7 +430,7 @@ module avellino_rfa_tb;
         writes_outstanding = 0;
     end
 
-    // Core clock: drive a quarter period after the edge, sample a quarter period before the next
+    // Drive a quarter period after each edge and sample a quarter period before the next
     initial begin
         #0.001;
         forever begin
@@ -444,7 +444,7 @@ module avellino_rfa_tb;
         end
     end
 
-    // APB clock: the model samples a quarter period before each edge
+    // Sample the APB port a quarter period before each pclk edge
     initial begin
         forever begin
             @(posedge pclk);
@@ -508,7 +508,7 @@ module avellino_rfa_tb;
         drive_ack(next_edge);
     endfunction
 
-    // Write tap, at most 15 busy cycles in 16
+    // Drive the write tap, at most 15 busy cycles in 16
     function automatic void drive_tap(input int unsigned next_edge);
         bit busy;
         int key;
@@ -548,7 +548,7 @@ module avellino_rfa_tb;
         return 1;
     endfunction
 
-    // Link acknowledgments, in issue order per context and scope
+    // Acknowledge in issue order per context and scope
     function automatic void drive_ack(input int unsigned next_edge);
         bit busy;
         int key;
@@ -676,7 +676,7 @@ module avellino_rfa_tb;
         end
     endfunction
 
-    // Waiting
+    // Wait for the design
     task automatic wait_edges(input int count);
         repeat (count) @(core_sampled);
     endtask
@@ -1017,8 +1017,25 @@ module avellino_rfa_tb;
     task automatic power_on();
         #(1.0);
         reset_pulse(1, 1, CORE_RESET_MIN_NS);
+        clear_counts();
         wait_online(400);
     endtask
+
+    // Forget what the outputs did before the first reset acted
+    function automatic void clear_counts();
+        lookups_total = 0;
+        invals_total = 0;
+        notices_total = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            lookups_accepted[lane] = 0;
+            last_lookup_edge[lane] = 0;
+            last_inval_edge[lane] = 0;
+        end
+        for (int t = 0; t < 256; t++) begin
+            tag_done[t] = 0;
+            tag_busy[t] = 0;
+        end
+    endfunction
 
     task automatic wait_online(input int limit);
         int waited;
@@ -1052,7 +1069,7 @@ module avellino_rfa_tb;
         wait_edges(16);
     endtask
 
-    // Tests
+    // Test sequences
     // Background traffic
     bit apb_background = 0;
     bit traffic_on = 0;
@@ -1329,7 +1346,7 @@ module avellino_rfa_tb;
                 bench_fail($sformatf("%0d releases open, expected 31", model.releases_open()));
             end
 
-            // Back to back: the second must wait for a free entry
+            // Send two back to back, the second waiting for a free entry
             if (round == 0) begin
                 last_pair[0] = send_release(key / 4, key % 4);
             end else begin
@@ -1398,8 +1415,8 @@ module avellino_rfa_tb;
         for (int lane = 0; lane < 4; lane++) begin
             capacity[lane] = lookups_accepted[lane];
             $display("lane %0d holds %0d lookups with its output stalled", lane, capacity[lane]);
-            if (capacity[lane] < 16 || capacity[lane] > 32) begin
-                bench_fail($sformatf("lane %0d holds %0d lookups, expected 16 to 32", lane, capacity[lane]));
+            if (capacity[lane] != 19) begin
+                bench_fail($sformatf("lane %0d holds %0d lookups with its invalidations blocked, expected 19", lane, capacity[lane]));
             end
         end
         wait_edges(60);
@@ -1469,6 +1486,7 @@ module avellino_rfa_tb;
         watchdog_edges = 14000;
         #(1.0);
         reset_pulse(1, 1, CORE_RESET_MIN_NS);
+        clear_counts();
         wait_online(40);
         apb_write(ADDR_CTRL, CTRL_COUNT_EN);
 
@@ -1963,7 +1981,7 @@ module avellino_rfa_tb;
         end
         ack_zero_pending = 1;
 
-        // Taps from the release edge on: only those at edges with fn_online high count
+        // Tap from the release edge on, counted only while fn_online is high
         ack_hold[key] = 1;
         for (int j = 0; j < 8; j++) begin
             tap_queue.push_back('{ctx: key / 4, scope: key % 4});

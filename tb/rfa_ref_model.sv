@@ -54,14 +54,19 @@ module rfa_ref_model (
     localparam int WAIT_MAX = 6;
 
     // Bounds of the specification
-    localparam int INIT_SWEEP_CYCLES   = 256;
-    localparam int DRAIN_QUIET_EDGES   = 1;
-    localparam int SWEEP_BOUND         = 512;
+    localparam int INIT_READY_EDGE     = 261;
+    localparam int SWEEP_BOUND         = 513;
     localparam int RELEASE_BOUND       = 1100;
     localparam int HOLD_ENTRIES        = 32;
 
+    // Earliest completions, in edges after the acceptance edge at which fn_cpl_valid is first seen
+    localparam int FIRST_RELEASE       = 8;
+    localparam int FIRST_RESERVED      = 2;
+    localparam int FIRST_EPOCH_ERROR   = 3;
+    localparam int FIRST_EPOCH_DONE    = 4;
+    localparam int FIRST_AFTER_HIT     = 3;
+
     // Limits of the bench where the specification says "at once" or gives no figure
-    localparam int INIT_READY_SLACK    = 48;
     localparam int SWEEP_SLACK         = 8;
     localparam int ERROR_BOUND         = 64;
     localparam int ACQUIRE_BOUND       = 1200;
@@ -182,11 +187,14 @@ module rfa_ref_model (
     int          flush_tag;
     int unsigned walk_end_accept_edge;
     bit          walk_end_closed;
+    int unsigned sweep_from [2];
+    int unsigned last_marked_inval;
+    int unsigned flip_known_edge;
+    int unsigned other_command_edge;
+    bit          other_command_seen;
     bit          filter_unknown;
     bit          command_unknown;
     bit          init_active;
-    int unsigned init_deadline;
-    bit [5:0]    ready_seen_since_reset;
 
     // Lookups and invalidations
     lookup_t     lane_lookups [4][$];
@@ -347,6 +355,7 @@ module rfa_ref_model (
             sweep_timed[e] = 0;
             sweep_deadline[e] = 0;
             sweep_touched[e] = 0;
+            sweep_from[e] = 0;
         end
         reapply.delete();
         current_epoch = 0;
@@ -360,11 +369,13 @@ module rfa_ref_model (
         flush_tag = -1;
         walk_end_accept_edge = 0;
         walk_end_closed = 0;
+        last_marked_inval = 0;
+        flip_known_edge = 0;
+        other_command_edge = 0;
+        other_command_seen = 0;
         filter_unknown = 0;
         command_unknown = 0;
         init_active = 1;
-        init_deadline = 32'hffff_ffff;
-        ready_seen_since_reset = '0;
         for (int lane = 0; lane < 4; lane++) begin
             lane_lookups[lane].delete();
         end
@@ -394,16 +405,18 @@ module rfa_ref_model (
         possible_all[epoch] = 0;
     endfunction
 
-    // Filter outcome of one epoch: must hit and may hit
+    // Evaluate one epoch as must hit and may hit
     function automatic void eval_epoch(input logic [39:0] addr, input bit epoch, output bit must, output bit may);
+        bit          swept;
         bit          off_certain;
         bit          off_possible;
         logic [63:0] mask;
         int          bank;
         int          index;
+        swept = sweeping[epoch] && edge_now > sweep_from[epoch];
         off_certain = !filter_enable && !filter_uncertain;
         off_possible = !filter_enable || filter_uncertain;
-        must = sweeping[epoch] ? off_certain : flag_certain[epoch];
+        must = swept ? off_certain : flag_certain[epoch];
         may = flag_possible[epoch] || off_possible || possible_all[epoch] || filter_unknown;
         if (filter_unknown) begin
             must = 0;
@@ -418,7 +431,7 @@ module rfa_ref_model (
         if ((bits_possible[epoch][bank][index] & mask) == mask) begin
             may = 1;
         end
-        if (!seed_alt_valid && !sweeping[epoch] && !filter_unknown) begin
+        if (!seed_alt_valid && !swept && !filter_unknown) begin
             if ((bits_certain[epoch][bank][index] & mask) == mask) begin
                 must = 1;
             end
@@ -436,14 +449,14 @@ module rfa_ref_model (
         end
     endfunction
 
-    // Outcome of a lookup accepted at this edge
+    // Evaluate a lookup accepted at this edge
     function automatic void eval_lookup(input logic [39:0] addr, output bit must, output bit may);
         bit must_new;
         bit may_new;
         bit must_old;
         bit may_old;
         eval_epoch(addr, !current_epoch, must_new, may_new);
-        if (flip_ambiguous) begin
+        if (flip_ambiguous || (flip_recent && edge_now == flip_edge + 1)) begin
             eval_epoch(addr, current_epoch, must_old, may_old);
             must = must_old && flag_certain[!current_epoch] && !sweeping[!current_epoch];
             may = may_old || may_new;
@@ -567,7 +580,7 @@ module rfa_ref_model (
         return init_active;
     endfunction
 
-    // Event counters of the register file
+    // Count register file events
     function automatic void count_event(input int k);
         if (count_discount[k] > 0) begin
             count_discount[k]--;
@@ -620,6 +633,13 @@ module rfa_ref_model (
         if (releases_outstanding >= HOLD_ENTRIES) begin
             fail($sformatf("command op %0d tag %0d accepted with %0d releases outstanding", op, tag, releases_outstanding));
         end
+        if (other_command_seen && edge_now == other_command_edge + 1) begin
+            fail($sformatf("command op %0d tag %0d accepted one edge after a command other than RELEASE", op, tag));
+        end
+        if (op != OP_RELEASE) begin
+            other_command_seen = 1;
+            other_command_edge = edge_now;
+        end
         case (op)
             OP_RELEASE: begin
                 releases_outstanding++;
@@ -641,11 +661,16 @@ module rfa_ref_model (
                     acq_outstanding = 1;
                     acq_tag = tag;
                     if (init_possible()) begin
-                        command.no_finish_before = release_edge + INIT_SWEEP_CYCLES;
+                        command.no_finish_before = release_edge + INIT_READY_EDGE;
                     end
                     current_epoch = !current_epoch;
                     flip_edge = edge_now;
-                    if (init_possible() || sweep_possible()) begin
+                    flip_known_edge = 0;
+                    if (init_possible() && edge_now < release_edge + INIT_READY_EDGE) begin
+                        flip_ambiguous = 1;
+                        flip_recent = 0;
+                        flip_known_edge = release_edge + INIT_READY_EDGE;
+                    end else if (init_possible() || sweep_possible() || epoch_completion_waiting()) begin
                         flip_ambiguous = 1;
                         flip_recent = 0;
                     end else begin
@@ -666,11 +691,13 @@ module rfa_ref_model (
                     flush_outstanding = 1;
                     flush_tag = tag;
                     walk_active = 0;
-                    walk_end_accept_edge = edge_now;
+                    walk_end_accept_edge = edge_now + 1;
                     walk_end_closed = 0;
+                    last_marked_inval = 0;
                     sweeping[!current_epoch] = 1;
                     sweep_timed[!current_epoch] = 0;
                     sweep_touched[!current_epoch] = 0;
+                    sweep_from[!current_epoch] = epoch_completion_waiting() ? edge_now : edge_now + 1;
                 end else if (acq_outstanding && !flip_ambiguous) begin
                     command.expect_err = EXPECT_EITHER;
                     note_filter_unknown("WALK_END while an ACQUIRE drains");
@@ -686,6 +713,32 @@ module rfa_ref_model (
             end
         endcase
         pending.push_back(command);
+    endfunction
+
+    // An earlier ACQUIRE or WALK_END may hold its completion in the epoch control
+    function automatic bit epoch_completion_waiting();
+        for (int j = 0; j < pending.size(); j++) begin
+            if ((pending[j].op == OP_ACQUIRE || pending[j].op == OP_WALK_END) && !pending[j].visible && pending[j].accept_edge < edge_now) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    // A command port free of held commands must have fn_cmd_ready high
+    function automatic bit command_port_free();
+        if (releases_outstanding >= HOLD_ENTRIES) begin
+            return 0;
+        end
+        if (other_command_seen && edge_now <= other_command_edge + 1) begin
+            return 0;
+        end
+        for (int j = 0; j < pending.size(); j++) begin
+            if (pending[j].op != OP_RELEASE && !pending[j].visible) begin
+                return 0;
+            end
+        end
+        return 1;
     endfunction
 
     function automatic int unsigned acq_no_finish_before();
@@ -753,8 +806,9 @@ module rfa_ref_model (
         if (pending[j].expect_err != EXPECT_EITHER && int'(err) != pending[j].expect_err) begin
             fail($sformatf("completion op %0d tag %0d has err %0d, expected %0d", op, tag, err, pending[j].expect_err));
         end
-        if (edge_now < pending[j].accept_edge + 1) begin
-            fail($sformatf("completion op %0d tag %0d at edge %0d is too early for acceptance at edge %0d", op, tag, edge_now, pending[j].accept_edge));
+        if (edge_now < pending[j].accept_edge + earliest_completion(op, err)) begin
+            fail($sformatf("completion op %0d tag %0d err %0d seen at edge %0d, earlier than %0d edges after its acceptance at edge %0d",
+                           op, tag, err, edge_now, earliest_completion(op, err), pending[j].accept_edge));
         end
         if (op == OP_RELEASE && !err) begin
             if (!pending[j].satisfied) begin
@@ -782,6 +836,10 @@ module rfa_ref_model (
         if (op == OP_WALK_END && !err) begin
             if (tag == flush_tag && flush_outstanding) begin
                 check_walk_end_closed();
+                if (last_marked_inval != 0 && edge_now < last_marked_inval + FIRST_AFTER_HIT) begin
+                    fail($sformatf("WALK_END tag %0d seen at edge %0d, less than %0d edges after its last hit left at edge %0d",
+                                   tag, edge_now, FIRST_AFTER_HIT, last_marked_inval));
+                end
                 flush_outstanding = 0;
                 flush_tag = -1;
                 walk_end_closed = 1;
@@ -789,6 +847,16 @@ module rfa_ref_model (
                 sweep_deadline[!current_epoch] = edge_now + SWEEP_BOUND + SWEEP_SLACK;
             end
         end
+    endfunction
+
+    function automatic int earliest_completion(input int op, input bit err);
+        if (op == OP_RELEASE) begin
+            return FIRST_RELEASE;
+        end
+        if (op == OP_ACQUIRE || op == OP_WALK_END) begin
+            return err ? FIRST_EPOCH_ERROR : FIRST_EPOCH_DONE;
+        end
+        return FIRST_RESERVED;
     endfunction
 
     // Every hit of a lookup before WALK_END must have left
@@ -848,6 +916,9 @@ module rfa_ref_model (
         if (!found) begin
             fail($sformatf("lane %0d: invalidation of %h matches no lookup that may hit", lane, addr));
             return;
+        end
+        if (flush_outstanding && head.accept_edge <= walk_end_accept_edge) begin
+            last_marked_inval = edge_now;
         end
         if (walk_end_closed && head.accept_edge <= walk_end_accept_edge) begin
             fail($sformatf("lane %0d: invalidation of %h (lookup at edge %0d) after its WALK_END (edge %0d) completed",
@@ -913,7 +984,6 @@ module rfa_ref_model (
             in_reset = 0;
             release_edge = edge_now;
             release_seen = 1;
-            init_deadline = release_edge + RESET_RELEASE_EDGES + INIT_SWEEP_CYCLES + INIT_READY_SLACK;
             if (core_resets.size() > 0) begin
                 core_resets[core_resets.size() - 1].end_time = $realtime + RESET_RELEASE_EDGES * 1.2;
                 core_resets[core_resets.size() - 1].ended = 1;
@@ -946,18 +1016,23 @@ module rfa_ref_model (
         end
 
         // Filter sweep after reset
-        if (release_seen && edge_now <= release_edge + INIT_SWEEP_CYCLES && (l2_lookup_ready != 0 || ln_notice_ready != 0)) begin
-            fail($sformatf("lookup or notice ready is high %0d edges after reset, during the sweep of both epochs", edge_now - release_edge));
+        if (release_seen && edge_now < release_edge + INIT_READY_EDGE && (l2_lookup_ready != 0 || ln_notice_ready != 0)) begin
+            fail($sformatf("lookup or notice ready is high at edge R + %0d, during the sweep of both epochs", edge_now - release_edge));
         end
-        ready_seen_since_reset |= {ln_notice_ready, l2_lookup_ready};
-        if (init_active && (l2_lookup_ready != 0 || ln_notice_ready != 0)) begin
+        if (release_seen && edge_now == release_edge + INIT_READY_EDGE) begin
+            if (ln_notice_ready != 2'b11 || (l2_lookup_ready != 4'hf && !acq_outstanding)) begin
+                fail($sformatf("at edge R + %0d lookup ready is %b and notice ready %b", INIT_READY_EDGE, l2_lookup_ready, ln_notice_ready));
+            end
             init_active = 0;
         end
-        if (init_active && edge_now >= init_deadline) begin
-            init_active = 0;
+        if (flip_ambiguous && flip_known_edge != 0 && edge_now >= flip_known_edge) begin
+            flip_ambiguous = 0;
+            flip_known_edge = 0;
         end
-        if (release_seen && edge_now == init_deadline && ready_seen_since_reset != 6'h3f) begin
-            fail($sformatf("lanes %b have not raised ready %0d edges after reset", ~ready_seen_since_reset, edge_now - release_edge));
+
+        // Command port
+        if (release_seen && edge_now >= release_edge + ONLINE_EDGE && command_port_free() && !fn_cmd_ready) begin
+            fail($sformatf("fn_cmd_ready is low with %0d releases outstanding and no other command held", releases_outstanding));
         end
 
         // Counting tables
@@ -978,8 +1053,8 @@ module rfa_ref_model (
         end
         for (int lane = 0; lane < 4; lane++) begin
             if (l2_lookup_valid[lane] && l2_lookup_ready[lane]) begin
-                if (flip_recent && edge_now > flip_edge && edge_now <= flip_edge + DRAIN_QUIET_EDGES) begin
-                    fail($sformatf("lane %0d accepted a lookup in DRAIN, one edge after the ACQUIRE at edge %0d", lane, flip_edge));
+                if (flip_recent && edge_now == flip_edge + 2) begin
+                    fail($sformatf("lane %0d accepted a lookup in DRAIN, two edges after the ACQUIRE at edge %0d", lane, flip_edge));
                 end
                 lookup_accepted(lane, l2_lookup_addr[40*lane +: 40]);
             end
@@ -998,7 +1073,7 @@ module rfa_ref_model (
                 end_sweep(e[0]);
             end
         end
-        if (flip_recent && edge_now > flip_edge + 1) begin
+        if (flip_recent && edge_now > flip_edge + 2) begin
             flip_recent = 0;
         end
         accumulate_status();
@@ -1095,7 +1170,7 @@ module rfa_ref_model (
         end
     endfunction
 
-    // Register file: status values that the core may show during a transfer
+    // Collect the STATUS values that the core can show during a transfer
     function automatic void accumulate_status();
         int hold_low;
         int hold_high;
@@ -1112,11 +1187,6 @@ module rfa_ref_model (
         status_states |= states_allowed();
         hold_high = releases_outstanding;
         hold_low = releases_outstanding;
-        for (int j = 0; j < pending.size(); j++) begin
-            if (pending[j].op == OP_RELEASE && pending[j].satisfied) begin
-                hold_low--;
-            end
-        end
         if (hold_low < status_hold_low) begin
             status_hold_low = hold_low;
         end
@@ -1176,7 +1246,7 @@ module rfa_ref_model (
         return allowed;
     endfunction
 
-    // Core reset seen by the APB side during a transfer: 0 clean, 1 in reset, 2 reset arrives, 3 reset ends
+    // Classify a transfer against the core resets (0 clean, 1 in reset, 2 reset arrives, 3 reset ends)
     function automatic int core_reset_overlap(input real start_time, input real end_time);
         int verdict;
         verdict = 0;
@@ -1210,7 +1280,7 @@ module rfa_ref_model (
             end
             if (apb_edge >= apb_reset_edge0 + PRESET_ASSERT_EDGES) begin
                 apb_started = 1;
-                check_apb_quiet("during APB reset");
+                check_apb_quiet("during APB reset", apb_edge > apb_reset_edge0 + PRESET_ASSERT_EDGES);
                 if (transfer_active || apb_psel) begin
                     hold_or_drop_transfer();
                 end
@@ -1225,7 +1295,7 @@ module rfa_ref_model (
             return;
         end
         if (apb_release_seen && apb_edge < apb_release_edge + PRESET_RELEASE_EDGES) begin
-            check_apb_quiet("leaving APB reset");
+            check_apb_quiet("leaving APB reset", 1);
             if (transfer_active || apb_psel) begin
                 hold_or_drop_transfer();
             end
@@ -1264,8 +1334,8 @@ module rfa_ref_model (
         end
     endfunction
 
-    function automatic void check_apb_quiet(input string phase);
-        if (apb_pready || apb_pslverr || apb_prdata != 0) begin
+    function automatic void check_apb_quiet(input string phase, input bit data_quiet);
+        if (apb_pready || apb_pslverr || (data_quiet && apb_prdata != 0)) begin
             fail($sformatf("%s: apb_pready %b apb_pslverr %b apb_prdata %h", phase, apb_pready, apb_pslverr, apb_prdata));
         end
     endfunction
@@ -1279,7 +1349,7 @@ module rfa_ref_model (
         end
         if (apb_psel) begin
             if (!transfer_through_reset && transfer_write && started) begin
-                note_write_may_act();
+                write_unknown();
             end
             transfer_through_reset = 1;
         end else begin
@@ -1361,11 +1431,6 @@ module rfa_ref_model (
         if (number >= REG_COUNT0 && number < REG_COUNT) begin
             count_slop[number - REG_COUNT0] = 32'h7fff_ffff;
         end
-    endfunction
-
-    // A dropped request whose write may have acted
-    function automatic void note_write_may_act();
-        write_unknown();
     endfunction
 
     function automatic void abort_transfer();

@@ -24,7 +24,7 @@ ORFS_ARGS  := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(a
 SYNTH_INPUTS     := $(RTL) flow/config.mk
 COMMON_INPUTS    := flow/settings.tcl flow/load.tcl constraints/avellino_rfa_func.sdc
 
-.PHONY: all synth floorplan place timing image check-floorplan model clean-flow
+.PHONY: all synth floorplan place timing image check-floorplan check-place model ci clean-flow
 .PHONY: stage-floorplan stage-macros stage-pins stage-tapcells stage-pdn
 .PHONY: stage-global-place stage-resize stage-detail-place
 
@@ -129,3 +129,7 @@ check-place: stage-detail-place
 	if grep -E "\[(WARNING|ERROR) STA-[0-9]+\]" $(BUILD)/logs/3_check.log; then \
 		echo "check-place: FAIL the constraints name objects that do not exist"; exit 1; fi; \
 	exit $$status
+
+# Continuous integration: function checks, placement, early sign-off and floorplan targets
+ci:
+	scripts/run_ci.sh

@@ -70,12 +70,6 @@ lappend budgets {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[
 lappend budgets {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} clk 444
 lappend budgets {scan_in[8] scan_out[8]} pclk 4000
 
-# Flow scan enable
-# In the flow, scan_en must reach every scan flop and clock gate within five core periods, which is
-# close to the 6 ns that shift mode leaves it.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    lappend budgets scan_en clk 0
-}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -86,10 +80,12 @@ foreach {pattern clock delay} $budgets {
     set_port_budget $pattern $clock $delay
 }
 
-# Give scan_en its five periods in the flow
+# Flow scan enable
+# In the flow, scan_en arrives 4.889 ns before the core edge, which leaves it the 6 ns that shift mode
+# gives it at 10 ns, so repair does not size its tree for one core period.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_multicycle_path 5 -setup -from [get_ports scan_en]
-    set_multicycle_path 4 -hold -from [get_ports scan_en]
+    set_input_delay -clock clk -max -4889 [get_ports scan_en]
+    set_input_delay -clock clk -min 0 [get_ports scan_en]
 }
 
 # Resets

@@ -19,10 +19,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan enable
-# Hold scan_en high so that every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -54,10 +50,13 @@ proc set_port_budget {pattern clock delay} {
 }
 
 # Scan chain budgets
+# scan_en is timed like the chains rather than held by case analysis, so that its rise and fall at
+# the ends of a shift are checked at every flop and clock gate.
 set budgets {
     {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} clk 4000
     {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} clk 4000
     {scan_in[8] scan_out[8]} pclk 4000
+    scan_en clk 4000
 }
 
 # Interface budgets

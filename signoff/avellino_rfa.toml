@@ -25,3 +25,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and the chains are stitched after global placement"

@@ -6,9 +6,27 @@ set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$flow_bu
 set outline [expr {[info exists ::env(OUTLINE_DB)] ? $::env(OUTLINE_DB) : "$flow_build/2_4_tapcells.odb"}]
 set failures 0
 
+# Read the open items of this check from the pending list
+set open_items {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+    if {[regexp {^floorplan/(\S+)\s+(.*)$} $line -> item reason]} {
+        dict set open_items $item $reason
+    }
+}
+close $pending
+
 proc verdict {ok item detail} {
-    global failures
-    if {$ok} {
+    global failures open_items
+    if {[dict exists $open_items $item]} {
+        if {$ok} {
+            puts "check: FAIL $item: $detail, but the pending list still holds it"
+            incr failures
+        } else {
+            puts "check: OPEN $item: $detail \[open: [dict get $open_items $item]\]"
+        }
+        dict unset open_items $item
+    } elseif {$ok} {
         puts "check: pass $item: $detail"
     } else {
         puts "check: FAIL $item: $detail"
@@ -374,6 +392,12 @@ foreach inst [$block getInsts] {
     if {$shifted ne [list $second]} { lappend broken [$inst getName] }
 }
 verdict [expr {[llength $broken] == 0}] synchronizer_chains "$stages first stages, [llength $broken] shift into another flop or a port [lrange $broken 0 4]"
+
+# Fail on pending rows that name no item of this check
+dict for {item reason} $open_items {
+    puts "check: FAIL the pending list names floorplan/$item, which this check does not have"
+    incr failures
+}
 
 if {$failures} {
     puts "check: $failures failed"

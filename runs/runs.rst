@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup and hold are at the slow corner (SS,
+0.63 V, 100 C) with 5% derates on cells and nets and 10% on the SRAMs, whose views are typical only, so
+every figure through a macro is an estimate. Before the clock tree the clocks are ideal. The records
+beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (RTL / flow)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - cbbf644 / 3c217e6
+     - detailed placement
+     - +7.9
+     - 0
+     - +40 (ideal clocks)
+     - not routed
+     - not routed
+     - 7,453 (+11,806 macros)
+     - `place_1.rst`

@@ -1,0 +1,95 @@
+# avellino-rfa
+
+avellino-rfa is the release-consistency fence agent of one coherent die-to-die port of an accelerator
+die. It counts the writes that leave the die and their acknowledgments in two counting tables, completes
+scoped releases once every earlier write of their context and scope is acknowledged, and keeps a
+two-epoch blocked Bloom filter of remote write notices, so that an acquire invalidates every L2 line
+that a remote die may have written. It is one flat ASAP7 block at 900 MHz with about 50,000 standard
+cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting tables
+(`fakeregfile_64x64`) and a hold queue (`fakeregfile_32x46`).
+
+<img src="runs/place_1.png" width="320" alt="placed layout">
+
+The picture is the placed design of run place-1: the filter banks in a ring round the crossbar, the
+counting tables and hold queue at the west side of the centre.
+
+## Targets and results
+
+The figures come from RTL commit cbbf644 and flow commit 3c217e6 (run place-1) and from the bench and
+mutant runs of the sign-off command on commit 5f5addd, with the RTL unchanged since cbbf644. Timing
+through the SRAMs rests on their typical-only views with a 10% derate, so those figures are estimates.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +7.9 ps, ideal clocks, placed | place-1 |
+| Hold at SS and FF | at least 0 | +40 ps at SS with ideal clocks; FF not yet timed | place-1 |
+| APB clock | 100 MHz | worst pclk path +4.5 ns, clock crossings within their 1.111 ns bound by +469 ps, placed | place-1 |
+| Scan shift | 100 MHz | not yet timed | |
+| Utilization | 56% | 55.6% at the floorplan, 56.4% placed | place-1 |
+| Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.5 x 185.8 um) | place-1 |
+| SLVT share | at most 28% of cells | 14.4% | place-1 |
+| Cells | about 50,000 (limit 100,000) | 49,281 after synthesis | place-1 |
+| Static IR drop | at most 2% per rail | not yet measured | |
+| Lookup latency, every bank | at most 8 cycles | 7 cycles | bench `+test=latency` |
+| Sustained lookup rate | at least 3.6 per cycle | 3.974 per cycle | bench `+test=workload` |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants |
+
+## What is closed and what is open
+
+Closed: the specification and reference model, two Murphi models, the full-size RTL, its self-checking
+testbench (twelve runs, all passing), coverage and mutants, the constraints for the modes `func` and
+`shift`, and the flow through detailed placement with scan flops, chains and clock gates.
+
+Open:
+
+- The clock tree, routing, GDS and the hand-off views are not built yet, so the design is not signed off,
+  and no full run of the sign-off command has been made.
+- The power grid has M1/M2 rails and M9 straps but no M8 mesh yet (pdngen stops with PDN-0179).
+- The locked port entries give no driver to the clock, reset and scan-enable ports and no budget outside
+  each entry's mode, so four items of the check `sdc` stand in `signoff/pending`.
+- One control mutant survives (an APB response path during a core reset) and needs a better test.
+- The design has one level, so flat timing across a hierarchy does not apply.
+
+## Use
+
+The tools that the project needs are the installed `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `/opt/orfs/flow`, Yosys, Verilator,
+Icarus Verilog, KLayout and the ASAP7 platform of the flow, and rumur for the Murphi models (Debian
+package `rumur`, installed by `make model` where it is missing).
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/avellino_rfa.toml --only lock,design,bench,mutants`, the flow through
+placement with its checks (`make check-place`), `signoff run --early` on the placed database, and the
+floorplan and scan target check (`make check-floorplan`). Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | ORFS synthesis at the slow corner |
+| `make floorplan` | floorplan, macros, pins, taps and power grid |
+| `make place` | global placement, chain stitching, repair, detailed placement and the placed timing report |
+| `make image` | picture of the placed layout |
+| `make model` | the two Murphi models (outside CI, about five minutes) |
+| `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
+| `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |
+
+Make `build/` a link to a folder under `/var/cache` before a long run. A stage reruns only when the
+content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `macros/` | simulation models of the three SRAM kinds |
+| `tb/` | the top-level testbench and the reference model |
+| `model/` | the Murphi models |
+| `constraints/` | the SDC of each mode |
+| `flow/` | ORFS settings and the project's own OpenROAD stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification (`interface.rst`), the plan, the review table and integration notes |
+| `runs/` | the run table and records |

@@ -24,7 +24,7 @@ step() {
 }
 
 # Check the lock, design, bench and mutants
-step function signoff run signoff/avellino_rfa.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/function
+step function signoff run signoff/avellino_rfa.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function
 
 # Run the flow through placement and check it
 step flow make check-place

@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/avellino_rfa.toml --only lock,design,bench,mutants`, the flow through
+It runs `signoff run signoff/avellino_rfa.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement with its checks (`make check-place`), `signoff run --early` on the placed database, and the
 floorplan and scan target check (`make check-floorplan`). Other targets:
 

@@ -10,25 +10,36 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the rails and the M9 straps
-set mesh_spacing [expr {$m9_pitch / 2 - $mesh_width}]
+# Build the rails, the M7 straps and the M8/M9 mesh
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch -offset $mesh_offset
+add_pdn_stripe -grid core_grid -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $m7_strap_offset \
+    -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core_grid -layer $layer -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
+        -spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+}
 
-# Join the rails to the straps
-# The stacked vias from M2 to M9 are two cuts wide, so that they block few signal tracks on M3 to
-# M7 under each strap. Cuts stand 0.114 um apart, since the default arrays break the spacing rule
-# on the upper cut layers.
+# Join the layers
+# A rail that lies under an M8 strap of the other net has no way up to M9, so every rail climbs to
+# the vertical M7 straps instead. The stacks are two cuts wide to block few tracks on M3 to M6, and
+# the cut pitches keep V6 and V8 arrays within the spacing rules.
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core_grid -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 2
+add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macros' M4 supply pins
 define_pdn_grid -name sram_grid -macro -cells $macro_masters -voltage_domains CORE \
     -orient $macro_orientations -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram_grid -layers {M4 M9} -cut_pitch 0.114 -max_rows 2
+add_pdn_connect -grid sram_grid -layers {M4 M7} -cut_pitch {0.34 0.08} -max_rows 2
 
 pdngen
+
+# Check both supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 save_stage 2_5_pdn

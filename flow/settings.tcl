@@ -35,11 +35,15 @@ set clock_layer_minimum M4
 set power_layers {M8 M9}
 
 # Power grid
+# M7 straps carry the rails to the M8 mesh, because M8 runs parallel to the rails and covers them.
 set rail_width 0.018
 set rail_pitch 0.54
-set mesh_width 1.0
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.7
+set mesh_width 1.6
+set mesh_pitch 5.4
 set mesh_offset 1.35
-set m9_pitch 5.4
 
 # Placement
 set place_density 0.60

@@ -48,7 +48,10 @@ Open:
 - The power grid has M1/M2 rails and M9 straps but no M8 mesh yet (pdngen stops with PDN-0179).
 - The locked port entries give no driver to the clock, reset and scan-enable ports and no budget outside
   each entry's mode, so four items of the check `sdc` stand in `signoff/pending`.
-- One control mutant survives (an APB response path during a core reset) and needs a better test.
+- One control mutant survives (number 109 of the default draw, in the APB slave's request drop). It
+  shortens the request pulse to one `pclk` period, which at the specified clocks changes only the wait
+  states of a transfer that follows the previous one directly (3 instead of 4). The specification allows
+  3 to 6, so no test of the specification can catch it; it stays listed as a survivor.
 - The design has one level, so flat timing across a hierarchy does not apply.
 
 ## Use

@@ -41,9 +41,15 @@ set rail_pitch 0.54
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.7
+set table_strap_pitch 5.4
+set table_strap_offset 1.0
 set mesh_width 1.6
 set mesh_pitch 5.4
 set mesh_offset 1.35
+
+# Bumps
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # Placement
 set place_density 0.60

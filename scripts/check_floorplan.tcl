@@ -244,9 +244,11 @@ foreach name {VDD VSS} {
         }
     }
 }
-set stray [lsearch -all -inline -not -regexp [dict keys $strap_layers] {^(M1|M2|M8|M9)$}]
+# M7 carries the straps that join the rails to the M8 and M9 mesh, since an M8 strap over the
+# parallel rails would cut off the rails of the other net beneath it.
+set stray [lsearch -all -inline -not -regexp [dict keys $strap_layers] {^(M1|M2|M7|M8|M9)$}]
 verdict [expr {[llength $stray] == 0}] strap_layers "straps on [dict keys $strap_layers]"
-foreach layer $power_layers {
+foreach layer [concat M7 $power_layers] {
     verdict [dict exists $strap_layers $layer] mesh/$layer [expr {[dict exists $strap_layers $layer] ? "[dict get $strap_layers $layer] straps" : "no straps"}]
 }
 

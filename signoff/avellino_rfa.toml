@@ -31,3 +31,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "outside reset pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb_slave.request_valid", "u_regs.u_config.response_valid", "u_core_reset.reset"]
+reason = "four-phase request and acknowledge of register accesses, and the core reset status seen by the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb_slave.request_address", "u_regs.u_apb_slave.request_write", "u_regs.u_apb_slave.request_data"]
+reason = "held stable from before the request rises until the acknowledge is seen, and read only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config.response_data", "u_regs.u_config.response_error"]
+reason = "held stable while the acknowledge is high, and read only under the synchronized acknowledge"

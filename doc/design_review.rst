@@ -6,8 +6,9 @@ working concrete cases through it and recomputing its budgets. Findings R1 to
 R10 come from the review of the first plan. S1 to S5 come from a second review
 of the revised plan, in which it was read against the requirements and nothing
 was run. F1 to F3 are findings of the protocol models that changed the
-specification, and F4 is a case that the testbench found in the first RTL of
-the epoch control. Each fix is part of the design plan and the interface
+specification, F4 is a case that the testbench found in the first RTL of
+the epoch control, and F5 is a change to the power grid that the first grid
+run called for. Each fix is part of the design plan and the interface
 specification.
 
 .. list-table::
@@ -197,3 +198,11 @@ specification.
        acceptance edge.
      - ``+test=epoch``, whose second walk covers the notices between the
        two ACQUIREs
+   * - F5
+     - With M8 straps over the M1/M2 rails, pdngen could not connect the rails
+       of the other net beneath each strap (PDN-0179), and a grid of rails and
+       M9 straps alone gave an estimated 10.5% drop on VDD and 39.8% on VSS.
+     - major
+     - The rails climb to M7 link straps that join the M8/M9 mesh, and the
+       macros join the grid at M7. The estimate is 0.95% and 0.88% at SS.
+     - ``flow/ir_estimate.tcl`` (an estimate) and the sign-off check ``ir``

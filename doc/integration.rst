@@ -129,8 +129,8 @@ Pins and budgets
 Each budget is the input or output delay outside the block in mode ``func``,
 with a BUFx2_ASAP7_75t_R driver and a 10 fF load at each pin. No output
 depends combinationally on an input. The pins are on M5 on the north and south
-edges and on M6 on the east and west edges. Signals use M1 to M7, and M8 and
-M9 carry the power mesh.
+edges and on M6 on the east and west edges. Signals use M1 to M7, M8 and
+M9 carry the power mesh, and M7 also carries the link straps from the rails to the mesh.
 
 Power
 -----

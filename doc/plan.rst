@@ -481,9 +481,15 @@ tracks (48 nm pitch) per pin.
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7, and power uses M8 and M9. The grid has followpin
-rails on M1 and M2 and a mesh of horizontal M8 and vertical M9 straps, which
-reaches the rails and the macros' M4 supply pins through via stacks. For static
+Signals route on M1 to M7, and the power mesh uses M8 and M9. The grid has
+followpin rails on M1 and M2 and a mesh of horizontal M8 and vertical M9 straps
+(1.6 um wide, 5.4 um per VDD and VSS pair). The rails climb to vertical M7 link
+straps (0.544 um wide, 10.8 um per pair), which join the mesh. Note that an M8
+strap runs parallel to the rails and covers several of them, so a stack from a
+rail of the other net beneath it cannot reach M9. The link straps take about 11%
+of the M7 tracks. The banks and the register files join the grid at M7, so that
+the mesh runs on over them, and the register files have M7 straps of their own
+at 5.4 um because the core pitch can leave a 6 um macro with one net only. For static
 IR drop the block is fed at the die's micro-bump sites, taken as VDD and VSS
 sites each on a 50 um pitch, offset from each other by half a pitch, and each
 16 um wide over the M9 straps, with a strap of the right net under each site.

@@ -24,7 +24,7 @@ ORFS_ARGS  := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(a
 SYNTH_INPUTS     := $(RTL) flow/config.mk
 COMMON_INPUTS    := flow/settings.tcl flow/load.tcl constraints/avellino_rfa_func.sdc
 
-.PHONY: all synth floorplan place timing image check-floorplan check-place model ci clean-flow
+.PHONY: all synth floorplan place timing image check-floorplan check-place model ci power-sources clean-flow
 .PHONY: stage-floorplan stage-macros stage-pins stage-tapcells stage-pdn
 .PHONY: stage-global-place stage-resize stage-detail-place
 
@@ -133,3 +133,7 @@ check-place: stage-detail-place
 # Continuous integration: function checks, placement, early sign-off and floorplan targets
 ci:
 	scripts/run_ci.sh
+
+# Bump feed points for the sign-off IR drop, from the power grid's M9 straps
+power-sources: stage-pdn
+	FLOW_BUILD=$(BUILD) BUMP_TOML=signoff/avellino_rfa.power.toml $(OPENROAD) flow/bumps.tcl

@@ -1,4 +1,6 @@
-include = "signoff/avellino_rfa.limits.toml"
+include = ["signoff/avellino_rfa.limits.toml", "signoff/avellino_rfa.power.toml"]
+power.from_ns = "workload_start_ns"
+power.to_ns = "workload_end_ns"
 design = "design.json"
 
 [files]

@@ -80,6 +80,19 @@ set value [utilization $block]
 verdict [expr {$value >= $core_utilization - 0.005 && $value <= $utilization_ceiling}] utilization_placed \
     [format "%.1f%%, allowed %.0f%% to %.0f%%" [expr {100 * $value}] [expr {100 * $core_utilization}] [expr {100 * $utilization_ceiling}]]
 
+# Count the SLVT share of the standard cells
+set slvt_ceiling 28.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+verdict [expr {$share <= $slvt_ceiling}] slvt_share [format "%.1f%% of %d cells, allowed %.0f%%" $share $cells $slvt_ceiling]
+
 # Collect the macros and their pin edges
 set macros {}
 set counts {}

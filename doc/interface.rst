@@ -9,6 +9,8 @@ address of each remote write notice in a two-epoch Bloom filter. After an
 acquire, the L2 walks its tags through the block, and the lines that a remote
 die may have written come back as invalidations.
 
+This specification describes the RTL frozen at commit cbbf644.
+
 All ports except the APB and scan ports are synchronous to the rising edge of
 ``clk`` (900 MHz). The APB3 register file runs on ``pclk`` (100 MHz), which is
 asynchronous to ``clk``. Both resets are active low. In this document an edge

@@ -388,10 +388,18 @@ the core then needs
 
    (8,000 + 11,806) / 0.56 = 35,370 um\ :sup:`2`,
 
-a square of about 188 um. This is an estimate. The outline is derived from the
-cell area of the first synthesis and fixed at RTL freeze, with an aspect ratio
-of 1.0 to 1.25, and the physical design records the measured outline and
-utilization in the floorplan rationale.
+a square of about 188 um. That was the estimate before synthesis.
+
+The first full synthesis gave 49,281 cells. After scan flop replacement they
+take 7,188 um\ :sup:`2`, and the taps about 269 um\ :sup:`2`, so at 56% the core
+needs
+
+   (7,188 + 269 + 11,806) / 0.56 = 34,400 um\ :sup:`2`.
+
+The outline was fixed from that at RTL freeze. The core is 185.490 x 185.760 um
+(34,457 um\ :sup:`2`, aspect ratio 1.001), and the die adds a 1.08 um margin on
+each side, 187.650 x 187.920 um. A later netlist changes the utilization, not the
+outline.
 
 The ring of banks sets a lower bound on the outline. A column of four banks is
 4 x 42.0 = 168 um tall, and no side can be much shorter than about 170 um. At
@@ -848,3 +856,11 @@ DRAIN, and counting from the first edge of ``fn_online``. In C7 three simpler
 completion priorities failed, and the one that passed gives done slots first,
 in rotation, ahead of any release that passes in the same cycle. The RTL uses
 this order.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cbbf644, whose full-size synthesis fixed the outline
+given under Area. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and coverage of the RTL's lines and branches runs in
+CI with the bench and mutants.

@@ -59,6 +59,13 @@ set core_width [expr {max(sqrt($core_area / $aspect_minimum), $width_minimum)}]
 set core_height [expr {max($core_area / $core_width, $height_minimum, $core_width * $aspect_minimum)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
+puts [format "floorplan: the synthesized area asks for a core of %.3f x %.3f um" $core_width $core_height]
+
+# Keep the outline fixed at RTL freeze
+# The first full synthesis asked for 185.490 x 185.760 um at 56%, and the block keeps that outline,
+# so a later netlist changes the utilization rather than the die.
+set core_width 185.490
+set core_height 185.760
 set aspect [expr {$core_height / $core_width}]
 if {$aspect > $aspect_maximum} {
     error "floorplan: aspect ratio [format %.3f $aspect] is above $aspect_maximum"

@@ -37,6 +37,9 @@ through the SRAMs rests on their typical-only views with a 10% derate, so those 
 
 ## What is closed and what is open
 
+The RTL is frozen at commit cbbf644, and the outline with it: core 185.490 x 185.760 um, die
+187.650 x 187.920 um. A later RTL change needs a reason from a report, a review or a failing test.
+
 Closed: the specification and reference model, two Murphi models, the full-size RTL, its self-checking
 testbench (twelve runs, all passing), coverage and mutants, the constraints for the modes `func` and
 `shift`, and the flow through detailed placement with scan flops, chains and clock gates.

@@ -8,6 +8,7 @@ THREADS    := 4
 
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 NETLIST    := $(BUILD)/results/asap7/avellino_rfa/base/1_2_yosys.v
+PLACED_DB  ?= $(BUILD)/3_place.odb
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD   := openroad -no_init -exit -threads $(THREADS)
 
@@ -24,7 +25,7 @@ ORFS_ARGS  := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(a
 SYNTH_INPUTS     := $(RTL) flow/config.mk
 COMMON_INPUTS    := flow/settings.tcl flow/load.tcl constraints/avellino_rfa_func.sdc
 
-.PHONY: all synth floorplan place timing image check-floorplan check-place model ci power-sources clean-flow
+.PHONY: all synth floorplan place timing image check-floorplan check-place model ci power-sources signoff clean-flow
 .PHONY: stage-floorplan stage-macros stage-pins stage-tapcells stage-pdn
 .PHONY: stage-global-place stage-resize stage-detail-place
 
@@ -112,7 +113,7 @@ image: stage-detail-place
 
 # Floorplan and scan targets on the placed database
 check-floorplan:
-	FLOW_BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+	FLOW_BUILD=$(BUILD) PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Murphi models
 model:
@@ -137,3 +138,10 @@ ci:
 # Bump feed points for the sign-off IR drop, from the power grid's M9 straps
 power-sources: stage-pdn
 	FLOW_BUILD=$(BUILD) BUMP_TOML=signoff/avellino_rfa.power.toml $(OPENROAD) flow/bumps.tcl
+
+# Back-end stages: clock tree, routing, final database and hand-off views
+include flow/backend.mk
+
+# Every result from a clean checkout, the sign-off command and the project's own checks
+signoff:
+	scripts/run_signoff.sh

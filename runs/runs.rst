@@ -29,3 +29,13 @@ beside this file give the cause and the fix.
      - not routed
      - 7,453 (+11,806 macros)
      - `place_1.rst`
+   * - route-1
+     - cbbf644 / back-end stages
+     - global route
+     - +11.2
+     - 0
+     - +10.0 (fast)
+     - 0
+     - not yet routed
+     - 8,386 (+11,806 macros)
+     - `route_1.rst`

@@ -15,21 +15,22 @@ counting tables and hold queue at the west side of the centre.
 
 ## Targets and results
 
-The figures come from RTL commit cbbf644 and flow commit 3c217e6 (run place-1) and from the bench and
-mutant runs of the sign-off command on commit 5f5addd, with the RTL unchanged since cbbf644. Timing
-through the SRAMs rests on their typical-only views with a 10% derate, so those figures are estimates.
+The figures come from the frozen RTL (commit cbbf644): placement from run place-1 (flow commit 3c217e6),
+the clock tree and global route from run route-1 on the M8/M9 mesh, and the bench, coverage and mutant
+runs of the sign-off command. Timing through the SRAMs rests on their typical-only views with a 10%
+derate, and timing before detailed routing rests on estimated wires, so those figures are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +7.9 ps, ideal clocks, placed | place-1 |
-| Hold at SS and FF | at least 0 | +40 ps at SS with ideal clocks; FF not yet timed | place-1 |
-| APB clock | 100 MHz | worst pclk path +4.5 ns, clock crossings within their 1.111 ns bound by +469 ps, placed | place-1 |
-| Scan shift | 100 MHz | not yet timed | |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +11.2 ps after the clock tree, global route | route-1 |
+| Hold at SS and FF | at least 0 | +27.5 ps at SS, +10.0 ps at FF, global route | route-1 |
+| APB clock | 100 MHz | worst pclk path +4.5 ns, crossings within their 1.111 ns bound by +469 ps, placed | place-1 |
+| Scan shift | 100 MHz | not yet timed after routing | |
 | Utilization | 56% | 55.6% at the floorplan, 56.4% placed | place-1 |
-| Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.5 x 185.8 um) | place-1 |
-| SLVT share | at most 28% of cells | 14.4% | place-1 |
-| Cells | about 50,000 (limit 100,000) | 49,281 after synthesis | place-1 |
-| Static IR drop | at most 2% per rail | not yet measured | |
+| Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | place-1 |
+| SLVT share | at most 28% of cells | 14.4% placed, 11.8% after the clock tree | place-1, route-1 |
+| Cells | about 50,000 (limit 100,000) | 49,281 after synthesis, 63,488 with clock tree and hold buffers | place-1, route-1 |
+| Static IR drop | at most 2% per rail | 0.95% VDD, 0.88% VSS at SS, estimated by the flow | route-1 |
 | Lookup latency, every bank | at most 8 cycles | 7 cycles | bench `+test=latency` |
 | Sustained lookup rate | at least 3.6 per cycle | 3.974 per cycle | bench `+test=workload` |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff coverage |
@@ -42,13 +43,14 @@ The RTL is frozen at commit cbbf644, and the outline with it: core 185.490 x 185
 
 Closed: the specification and reference model, two Murphi models, the full-size RTL, its self-checking
 testbench (twelve runs, all passing), coverage and mutants, the constraints for the modes `func` and
-`shift`, and the flow through detailed placement with scan flops, chains and clock gates.
+`shift`, and the flow through global routing with scan flops, chains, clock gates and clock trees.
 
 Open:
 
-- The clock tree, routing, GDS and the hand-off views are not built yet, so the design is not signed off,
-  and no full run of the sign-off command has been made.
-- The power grid has M1/M2 rails and M9 straps but no M8 mesh yet (pdngen stops with PDN-0179).
+- The design is not signed off. The clock tree and global route are built; detailed routing, the GDS
+  and the hand-off views come next, and no full run of the sign-off command has been made yet.
+- The power grid joins the rails to the M8/M9 mesh through M7 link straps, which take about 11% of
+  the M7 tracks. The plan put power on M8 and M9 only; the review table gives the reason (F5).
 - The locked port entries give no driver to the clock, reset and scan-enable ports and no budget outside
   each entry's mode, so four items of the check `sdc` stand in `signoff/pending`.
 - One control mutant survives (number 109 of the default draw, in the APB slave's request drop). It
@@ -78,6 +80,9 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | global placement, chain stitching, repair, detailed placement and the placed timing report |
 | `make image` | picture of the placed layout |
+| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make power-sources` | the bump feed points for the sign-off IR drop |
+| `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (hours) |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |

@@ -9,6 +9,41 @@ chain stitching, repair and detailed placement, about 12 minutes from synthesis 
 .. image:: place_1.png
    :width: 400
 
+Bank queue depth
+----------------
+
+Only depth 2 was synthesized at full size. The other depths come from synthesis of the bank array
+alone (Yosys mapped to ASAP7 RVT at SS, before scan and repair), added to the rest of the depth-2
+design, so their totals are estimates. The grant rates are those of the bank array's own bench on
+uniform random lookups from four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Bank array cells
+     - Design cells
+     - Grants per cycle
+   * - 1
+     - 14,811
+     - about 46,800 (estimate)
+     - 3.631
+   * - 2
+     - 17,328
+     - 49,281 (full synthesis)
+     - 3.969
+   * - 3
+     - not synthesized
+     - not synthesized
+     - 3.985
+   * - 4
+     - 23,011
+     - about 55,000 (estimate)
+     - 3.984
+
+Depth 2 comes nearest the planned 50,000 cells and clears the 3.6 target with margin, which depth 1
+does not.
+
 Result
 ------
 

@@ -1,0 +1,77 @@
+Floorplan rationale
+===================
+
+The floorplan follows the lookup path. A lookup enters on the north edge, is hashed and allocated in
+the centre, reads one of 16 filter banks and comes back to its lane's reorder buffer north of the
+centre. The banks therefore form a ring round the crossbar, so that no bank is much farther from the
+bank queues than another, and the lane logic sits between the centre and the north pins.
+
+Outline
+-------
+
+The core is 185.490 x 185.760 um (aspect ratio 1.001) inside a die of 187.650 x 187.920 um. It was
+fixed at RTL freeze from the first full synthesis: 7,188 um\ :sup:`2` of cells after scan flop
+replacement, about 269 um\ :sup:`2` of taps and 11,806 um\ :sup:`2` of macros at 56% utilization
+(55.6% measured at the floorplan, 56.4% after placement in run place-1). The ring also sets a lower
+bound: four banks of 42.0 um stack to 168 um on the west and east edges.
+
+Macro placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - Banks 0 to 3 and 8 to 11
+     - columns of four on the west and east core edges, with a 16 um channel on the inner side
+     - pins toward the centre; the lower two of each column flipped so that the read data of all four
+       face the middle
+   * - Banks 4 to 7 and 12 to 15
+     - two facing pairs on the north edge and two on the south edge, each pair across a 16 um channel
+       that opens toward the centre
+     - pins into the pair's channel, read data at the channel's mouth
+   * - Issue and ack tables, hold queue
+     - stacked at the west side of the centre, beside the release control and near the fence and
+       acknowledgment pins
+     - pins toward the release control
+
+Every macro is placed by a script that finds it by master name and hierarchy, flush with the core edge
+where it sits on one, since rows shorter than 14 um beside a macro get no taps. Channels are at least
+14 um wide. Pins are placed in lane order: L2 lanes on the north edge, link notices and
+acknowledgments on the south edge, fence commands, the write tap, ``clk`` and ``rst_n`` on the west
+edge, and APB, scan, ``pclk`` and ``presetn`` on the east edge.
+
+Power grid
+----------
+
+Followpin rails on M1 and M2 climb to vertical M7 link straps, which join a mesh of horizontal M8 and
+vertical M9 straps. The macros join the grid at M7, so the mesh runs on over them. The flow's own
+estimate of the static drop, fed at the bump sites, is 0.95% on VDD and 0.88% on VSS at SS (run
+route-1), against the limit of 2%.
+
+Measured results
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Worst lookup latency over all 16 banks, handshake to handshake, without contention
+     - 7 cycles (bound 8)
+     - bench run ``+test=latency``
+   * - Sustained lookup rate, uniform random addresses, no inserts
+     - 3.974 per cycle (target 3.6)
+     - bench run ``+test=workload``
+   * - Setup slack at SS with OCV after the clock tree, global route
+     - +11.2 ps
+     - run route-1
+   * - Queue head to the farthest bank's address pins, placed
+     - +451 ps slack
+     - run place-1
+
+The latency and rate are measured on the RTL, where the far banks cost no extra cycle. Timing after placement and at global route shows that the one spare register of the plan's
+eight-cycle bound was not needed.

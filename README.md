@@ -102,5 +102,5 @@ content of its inputs changes.
 | `flow/` | ORFS settings and the project's own OpenROAD stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the specification (`interface.rst`), the plan, the review table and integration notes |
+| `doc/` | the specification (`interface.rst`), the plan, the review table, integration notes and the floorplan rationale (`floorplan.rst`) |
 | `runs/` | the run table and records |

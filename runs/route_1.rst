@@ -53,6 +53,17 @@ The repair after the SDC was read again added about 4,900 buffers, most of them 
 Global routing used the adjustments M2 0.45, M3 0.35, M4 0.25 and M5 to M7 0.2 and ended with no
 overflow on any layer (M2 37.7%, M3 46.3%, M4 30.3%, M5 22.5%, M6 9.1%, M7 6.0%, 648,032 um).
 
+Detailed routing
+----------------
+
+Detailed routing started from that global route at eight threads. Its first pass ended after about
+50 minutes with::
+
+   [INFO DRT-0199]   Number of violations = 28154.
+
+and the second pass was running when the session stopped, so this run has no routed database, GDS or
+sign-off run. Where the violations cluster was not read.
+
 Open points
 -----------
 

@@ -31,11 +31,11 @@ beside this file give the cause and the fix.
      - `place_1.rst`
    * - route-1
      - cbbf644 / back-end stages
-     - global route
+     - detailed routing, first pass
      - +11.2
      - 0
      - +10.0 (fast)
      - 0
-     - not yet routed
+     - 28,154 after the first pass
      - 8,386 (+11,806 macros)
      - `route_1.rst`

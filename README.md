@@ -47,8 +47,10 @@ testbench (twelve runs, all passing), coverage and mutants, the constraints for 
 
 Open:
 
-- The design is not signed off. The clock tree and global route are built; detailed routing, the GDS
-  and the hand-off views come next, and no full run of the sign-off command has been made yet.
+- The design is not signed off. The clock tree and global route are built. The first pass of detailed
+  routing ended with 28,154 violations (run route-1), so no routed database, GDS or hand-off views exist
+  yet, and no full run of the sign-off command has been made. The scan shift and four-state checks have
+  run only on test netlists, not on a final one.
 - The power grid joins the rails to the M8/M9 mesh through M7 link straps, which take about 11% of
   the M7 tracks. The plan put power on M8 and M9 only; the review table gives the reason (F5).
 - The locked port entries give no driver to the clock, reset and scan-enable ports and no budget outside

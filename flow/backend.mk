@@ -6,7 +6,7 @@ CELL_TAGS      := L R SL
 MACRO_NAMES    := fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
 
 # The router alone runs on more threads, pinned so that its result repeats
-export ROUTE_THREADS := 8
+export ROUTE_THREADS := 11
 
 # The fakeram and fakeregfile macros have no layout, so they stay empty cells in the GDS
 export GDS_ALLOW_EMPTY := fake.*

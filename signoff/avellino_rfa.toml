@@ -3,10 +3,15 @@ power.from_ns = "workload_start_ns"
 power.to_ns = "workload_end_ns"
 design = "design.json"
 
+# The layout under judgement; -D layout=... -D stream=... judge another database and GDS while working
+[vars]
+layout = "build/flow/final/avellino_rfa.odb"
+stream = "build/flow/final/avellino_rfa.gds"
+
 [files]
 synth = "build/flow/results/asap7/avellino_rfa/base/1_2_yosys.v"
-odb = "build/flow/final/avellino_rfa.odb"
-gds = "build/flow/final/avellino_rfa.gds"
+odb = "$layout"
+gds = "$stream"
 
 [[mode]]
 name = "func"

@@ -16,8 +16,8 @@ KLAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS       := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: cts route final views eco eco-round final-views
-.PHONY: stage-cts stage-cts-repair stage-global-route stage-detail-route stage-fill stage-final
+.PHONY: cts route final views handoff eco eco-round final-views
+.PHONY: stage-cts stage-cts-repair stage-global-route stage-detail-route stage-route-repair stage-fill stage-final
 
 # Clock tree stages
 stage-cts: stage-detail-place
@@ -35,8 +35,11 @@ stage-global-route: stage-cts-repair
 stage-detail-route: stage-global-route
 	$(call run_stage,5_2_route,flow/detail_route.tcl,$(BACKEND_INPUTS) $(BUILD)/5_1_grt.odb)
 
-stage-fill: stage-detail-route
-	$(call run_stage,5_3_fill,flow/fill.tcl,$(BACKEND_INPUTS) $(BUILD)/5_2_route.odb)
+stage-route-repair: stage-detail-route
+	$(call run_stage,5_2_repair,flow/route_repair.tcl,flow/violations.tcl $(BACKEND_INPUTS) $(BUILD)/5_2_route.odb)
+
+stage-fill: stage-route-repair
+	$(call run_stage,5_3_fill,flow/fill.tcl,$(BACKEND_INPUTS) $(BUILD)/5_2_repair.odb)
 
 route: stage-fill
 
@@ -76,6 +79,13 @@ endef
 
 views: stage-final
 	$(view_recipes)
+
+# Copy the abstract and timing models into views/, where they are committed for integration
+# The sign-off check rebuilt holds the committed copies to the ones that make views builds.
+handoff: views
+	@mkdir -p views
+	@cp $(FINAL)/avellino_rfa.lef $(FINAL)/avellino_rfa_slow.lib $(FINAL)/avellino_rfa_fast.lib views/
+	@ls -l views
 
 # ECO round on the final database
 # A round reads $(BUILD)'s final database and SPEF and builds a new variant in $(BUILD)/eco, whose

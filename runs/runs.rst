@@ -39,3 +39,13 @@ beside this file give the cause and the fix.
      - 28,154 after the first pass
      - 8,386 (+11,806 macros)
      - `route_1.rst`
+   * - route-2
+     - cbbf644 / aff3ebf
+     - detailed routing, ninth pass (not ended)
+     - +11.2 (global route)
+     - 0
+     - +10.0 (fast, global route)
+     - 0
+     - 29 after the eighth pass, 14 at 70% of the ninth
+     - 8,386 (+11,806 macros)
+     - `route_2.rst`

@@ -1,0 +1,113 @@
+route-2: detailed routing of the M8/M9-mesh global route
+=======================================================
+
+This run took the global route of run route-1 into detailed routing again, in a folder of its own, at
+eleven threads with the flow of commit aff3ebf (commit da9c8d8 then pinned that thread count). The
+RTL is the frozen one (commit cbbf644). It did not reach a routed database before the session had to
+land, so there is still no GDS and no full sign-off run; what was judged instead is listed below.
+
+Input
+-----
+
+The clock tree stages were run again from the committed scripts in ``build/flow`` at four threads.
+The repaired clock-tree database came out byte for byte equal to the one that route-1's global route
+was built from (the stage hashes matched), so route-1's global route (no overflow, slow setup
++11.2 ps, fast hold +10.0 ps) is this run's input unchanged.
+
+Detailed routing
+----------------
+
+Pin access and preparation took about 5.5 minutes. The passes then gave the counts below, read from
+the router's log. The eight-thread attempt of route-1 printed the same counts as far as it went
+(28,154 and, at 80% of the second pass, 11,673), so the thread count changed the time, not the result.
+The memory in use peaked at 29.4 GB in the first passes and reached 38.5 GB in the ninth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 28,154
+     - 36.8
+   * - 1
+     - 7,449
+     - 53.4
+   * - 2
+     - 6,970
+     - 44.2
+   * - 3
+     - 364
+     - 26.0
+   * - 4
+     - 72
+     - 11.1
+   * - 5
+     - 31
+     - 5.5
+   * - 6
+     - 29
+     - 3.5
+   * - 7
+     - 29
+     - 2.8
+   * - 8 (stubborn tiles)
+     - 14 at 70% of the pass
+     - over 60, not ended
+
+After pass 0 the violations lay mostly on M2 and M3 (shorts 1,625 and 2,075, spacing 612 and
+1,207, end-of-line 1,736 on M2). After pass 7 the 29 left were 14 spacing and 11 shorts on M3 and
+4 spacing on M4. Their places were not read: the router writes its report only when it ends, and it
+did not end. The wire after pass 7 was 541,652 um, none of it on M1.
+
+What the run changed in the flow
+--------------------------------
+
+The route stage now ends after eight passes and saves its database (``route_iterations`` 8 in
+``flow/backend_settings.tcl``); from these counts that costs about three hours at eleven threads and
+leaves about 29 violations. A new stage, ``flow/route_repair.tcl``, reads the nets that the router's
+report names, drops their wires and routes only those again, for at most 20 passes. Its report reader
+was seen to read net and instance-pin sources from a test report written for it, and to fail on a
+report that names no net. The repair stage itself has not run, since no routed database exists.
+
+Checks on the global-route database
+-----------------------------------
+
+While the router ran, the sign-off command judged the global-route database
+(``signoff run ... -D layout=...``, four threads at most beside the router). These results are of
+that database, not of a final one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Notes
+   * - placement, size, structure, grid, equiv, macros, crossings
+     - PASS
+     - 44,373 cells in the netlist that sign-off counts against the 100,000 planned; equiv compared with
+       ``scan_en`` at 0 and the scan outputs left out
+   * - gatesim, rtl
+     - PASS
+     - on the netlist of the global-route database
+   * - drc
+     - PASS
+     - on a GDS streamed from the same database with fill and no signal wires; 73 of 361 windows; 31,103
+       markers in rules that stock blocks break too
+   * - sdc, constrained, exceptions
+     - could not run
+     - sign-off's extraction found no routed net, as expected before detailed routing
+
+The project's own scripts ran on the netlist written from the same database: ``scripts/scan_shift.sh``
+passed all nine chains (SCAN PASS) and ``scripts/xcheck.sh`` found no unknown control output after
+reset in 965 ``clk`` and 107 ``pclk`` cycles (XCHECK PASS). All 582 ports but the two unread
+``apb_paddr`` bits and the supplies sit on one buffer each.
+
+Open
+----
+
+- No routed database, GDS, hand-off views or full sign-off run exist; ``runs/signoff.csv`` is not
+  recorded.
+- Routing, antenna, power, IR drop, LVS and every timing check are not judged on a final layout.
+- Why the ninth pass is so slow, and where the last violations lie, was not found.

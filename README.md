@@ -16,8 +16,9 @@ counting tables and hold queue at the west side of the centre.
 ## Targets and results
 
 The figures come from the frozen RTL (commit cbbf644): placement from run place-1 (flow commit 3c217e6),
-the clock tree and global route from run route-1 on the M8/M9 mesh, and the bench, coverage and mutant
-runs of the sign-off command. Timing through the SRAMs rests on their typical-only views with a 10%
+the clock tree and global route from run route-1 on the M8/M9 mesh (its clock tree rebuilt byte for byte
+from the flow of commit aff3ebf in run route-2), and the bench, coverage and mutant runs of the sign-off
+command. Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and timing before detailed routing rests on estimated wires, so those figures are estimates.
 
 | Target | Limit | Measured | Where |
@@ -25,7 +26,7 @@ derate, and timing before detailed routing rests on estimated wires, so those fi
 | Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +11.2 ps after the clock tree, global route | route-1 |
 | Hold at SS and FF | at least 0 | +27.5 ps at SS, +10.0 ps at FF, global route | route-1 |
 | APB clock | 100 MHz | worst pclk path +4.5 ns, crossings within their 1.111 ns bound by +469 ps, placed | place-1 |
-| Scan shift | 100 MHz | not yet timed after routing | |
+| Scan shift | 100 MHz | not yet timed after routing; all nine chains shift on the global-route netlist | route-2 |
 | Utilization | 56% | 55.6% at the floorplan, 56.4% placed | place-1 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | place-1 |
 | SLVT share | at most 28% of cells | 14.4% placed, 11.8% after the clock tree | place-1, route-1 |
@@ -47,10 +48,16 @@ testbench (twelve runs, all passing), coverage and mutants, the constraints for 
 
 Open:
 
-- The design is not signed off. The clock tree and global route are built. The first pass of detailed
-  routing ended with 28,154 violations (run route-1), so no routed database, GDS or hand-off views exist
-  yet, and no full run of the sign-off command has been made. The scan shift and four-state checks have
-  run only on test netlists, not on a final one.
+- The design is not signed off. The clock tree and global route are built. Detailed routing ran for
+  eight passes, from 28,154 violations down to 29 (run route-2), but its ninth pass had not ended after
+  an hour and the session had to land, so no routed database, GDS or hand-off views exist yet, no full
+  run of the sign-off command has been made, and `runs/signoff.csv` is not recorded. The route stage now
+  stops after eight passes and saves its database, and a new repair stage reroutes the nets that the
+  remaining violations name; that stage has not run yet.
+- On the global-route database the sign-off checks placement, size, structure, grid, equiv, macros,
+  crossings, gatesim and rtl pass, and drc passes on a GDS streamed from it without signal wires. The
+  scan shift and four-state scripts pass on its netlist. None of this stands in for a run on the final
+  layout (run route-2 lists what ran).
 - The power grid joins the rails to the M8/M9 mesh through M7 link straps, which take about 11% of
   the M7 tracks. The plan put power on M8 and M9 only; the review table gives the reason (F5).
 - The locked port entries give no driver to the clock, reset and scan-enable ports and no budget outside
@@ -60,6 +67,8 @@ Open:
   states of a transfer that follows the previous one directly (3 instead of 4). The specification allows
   3 to 6, so no test of the specification can catch it; it stays listed as a survivor.
 - The design has one level, so flat timing across a hierarchy does not apply.
+- The SDC sets no limit on clock-path slew, so the project has no script of its own for it; the sign-off
+  check `clocks` judges the clock edges.
 
 ## Use
 
@@ -82,7 +91,8 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | global placement, chain stitching, repair, detailed placement and the placed timing report |
 | `make image` | picture of the placed layout |
-| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `make route`, `make final`, `make views` | clock tree, routing (eight passes, then the repair of the nets still in violation), final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make handoff` | copies the abstract and the two timing models into `views/` for integration |
 | `make power-sources` | the bump feed points for the sign-off IR drop |
 | `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (hours) |
 | `make model` | the two Murphi models (outside CI, about five minutes) |

@@ -21,11 +21,10 @@ set congestion_iterations 100
 
 # Detailed routing
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
-# The first run ended its eighth pass (0 to 7) with 29 violations after about three hours at eleven
-# threads, and its ninth pass, the first on stubborn tiles, had not ended 60 minutes later. So the first
-# stage stops after eight passes and saves its database, and a repair stage reroutes only the nets in
-# the remaining violations.
-set route_iterations 8
+# Run route-2 left 29 violations after eight passes (about three hours at eleven threads) and 6 after
+# the ninth, the first on stubborn tiles (78 minutes); later passes took seconds each. A repair stage
+# then reroutes only the nets that the remaining violations name.
+set route_iterations 64
 set repair_iterations 20
 
 # Fill

@@ -64,12 +64,12 @@ did not end. The wire after pass 7 was 541,652 um, none of it on M1.
 What the run changed in the flow
 --------------------------------
 
-The route stage now ends after eight passes and saves its database (``route_iterations`` 8 in
-``flow/backend_settings.tcl``); from these counts that costs about three hours at eleven threads and
-leaves about 29 violations. A new stage, ``flow/route_repair.tcl``, reads the nets that the router's
-report names, drops their wires and routes only those again, for at most 20 passes. Its report reader
-was seen to read net and instance-pin sources from a test report written for it, and to fail on a
-report that names no net. The repair stage itself has not run, since no routed database exists.
+A repair stage, ``flow/route_repair.tcl``, now follows the route stage: it reads the nets that the
+router's report names, drops their wires and routes only those again, for at most 20 passes. Its
+report reader was seen to read net and instance-pin sources from a test report written for it, and to
+fail on a report that names no net. For a while the route stage was cut to eight passes, since the
+ninth had not ended after an hour; when it ended (78 minutes, 6 violations) and the later passes took
+seconds each, the route stage went back to 64 passes.
 
 Checks on the global-route database
 -----------------------------------

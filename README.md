@@ -91,7 +91,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | global placement, chain stitching, repair, detailed placement and the placed timing report |
 | `make image` | picture of the placed layout |
-| `make cts`, `make route`, `make final`, `make views` | clock tree, routing (eight passes, then the repair of the nets still in violation), final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `make route`, `make final`, `make views` | clock tree, routing (then the repair of the nets still in violation), final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make handoff` | copies the abstract and the two timing models into `views/` for integration |
 | `make power-sources` | the bump feed points for the sign-off IR drop |
 | `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (hours) |

@@ -21,11 +21,7 @@ set congestion_iterations 100
 
 # Detailed routing
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
-# Run route-2 left 29 violations after eight passes (about three hours at eleven threads) and 6 after
-# the ninth, the first on stubborn tiles (78 minutes); later passes took seconds each. A repair stage
-# then reroutes only the nets that the remaining violations name.
 set route_iterations 64
-set repair_iterations 20
 
 # Fill
 # Only the plain fillers go in after routing, because the decap cells carry M1 shapes that can

@@ -7,6 +7,13 @@ source flow/load.tcl
 source flow/corners.tcl
 open_corner_stage 5_2_route
 
+# Passes of the repair route
+# Run route-2 left 29 violations after eight passes (about three hours at eleven threads), 6 after the
+# ninth, the first on stubborn tiles (78 minutes), and 4 after 64; the later passes took seconds each.
+# This stage then reroutes only the nets that the remaining violations name. The setting is kept here,
+# not in flow/backend_settings.tcl, which every back-end stage hashes.
+set repair_iterations 20
+
 set reports $flow_build/reports
 set block [ord::get_db_block]
 

@@ -3,8 +3,9 @@ route-2: detailed routing of the M8/M9-mesh global route
 
 This run took the global route of run route-1 into detailed routing again, in a folder of its own, at
 eleven threads with the flow of commit aff3ebf (commit da9c8d8 then pinned that thread count). The
-RTL is the frozen one (commit cbbf644). It did not reach a routed database before the session had to
-land, so there is still no GDS and no full sign-off run; what was judged instead is listed below.
+RTL is the frozen one (commit cbbf644). The router ran all 64 passes in 4 h 47 min and left 4
+violations. That left too little of the session for fill, the final views, the GDS and a full sign-off
+run, so none of those exist yet; what was judged instead is listed below.
 
 Input
 -----
@@ -20,7 +21,7 @@ Detailed routing
 Pin access and preparation took about 5.5 minutes. The passes then gave the counts below, read from
 the router's log. The eight-thread attempt of route-1 printed the same counts as far as it went
 (28,154 and, at 80% of the second pass, 11,673), so the thread count changed the time, not the result.
-The memory in use peaked at 29.4 GB in the first passes and reached 38.5 GB in the ninth.
+The memory in use peaked at 29.4 GB in the first passes and at 39.4 GB in the ninth.
 
 .. list-table::
    :header-rows: 1
@@ -53,13 +54,24 @@ The memory in use peaked at 29.4 GB in the first passes and reached 38.5 GB in t
      - 29
      - 2.8
    * - 8 (stubborn tiles)
-     - 14 at 70% of the pass
-     - over 60, not ended
+     - 6
+     - 78.2
+   * - 9 to 15
+     - 5 from pass 11
+     - seconds to about 2.5 each
+   * - 16 to 63
+     - 4 from pass 16
+     - seconds to about 2.5 each
 
 After pass 0 the violations lay mostly on M2 and M3 (shorts 1,625 and 2,075, spacing 612 and
 1,207, end-of-line 1,736 on M2). After pass 7 the 29 left were 14 spacing and 11 shorts on M3 and
-4 spacing on M4. Their places were not read: the router writes its report only when it ends, and it
-did not end. The wire after pass 7 was 541,652 um, none of it on M1.
+4 spacing on M4. The wire after the last pass was 541,657 um, none of it on M1.
+
+The 4 that remain are all M4 spacing between a filter bank's obstruction and the ``sram_read_data[0]``
+wire of the bank stacked beside it (banks 2 and 3, 1 and 0, 10 and 11, 9 and 8), at x = 17.78 um and
+169.85 um, y = 52.0 um and 136.0 um: the same spot at each of the four places where two banks meet.
+That points at the floorplan (the gap between stacked banks and where the first read-data pin lies),
+not at the router; it was not changed.
 
 What the run changed in the flow
 --------------------------------
@@ -67,9 +79,11 @@ What the run changed in the flow
 A repair stage, ``flow/route_repair.tcl``, now follows the route stage: it reads the nets that the
 router's report names, drops their wires and routes only those again, for at most 20 passes. Its
 report reader was seen to read net and instance-pin sources from a test report written for it, and to
-fail on a report that names no net. For a while the route stage was cut to eight passes, since the
-ninth had not ended after an hour; when it ended (78 minutes, 6 violations) and the later passes took
-seconds each, the route stage went back to 64 passes.
+fail on a report that names no net. On the routed database it read the 4 violations as 4 signal nets
+and started to route them again; it had not ended when the session landed. For a while the route
+stage was cut to eight passes, since the ninth had not ended after an hour; when it ended (78
+minutes, 6 violations) and the later passes took seconds each, the route stage went back to 64
+passes.
 
 Checks on the global-route database
 -----------------------------------
@@ -107,7 +121,8 @@ reset in 965 ``clk`` and 107 ``pclk`` cycles (XCHECK PASS). All 582 ports but th
 Open
 ----
 
-- No routed database, GDS, hand-off views or full sign-off run exist; ``runs/signoff.csv`` is not
-  recorded.
+- No filled or final database, GDS, hand-off views or full sign-off run exist; ``runs/signoff.csv``
+  is not recorded.
 - Routing, antenna, power, IR drop, LVS and every timing check are not judged on a final layout.
-- Why the ninth pass is so slow, and where the last violations lie, was not found.
+- The 4 violations at the bank pairs stand until the repair stage or a floorplan change clears them.
+- Why the ninth pass took 78 minutes was not found.

@@ -48,12 +48,13 @@ testbench (twelve runs, all passing), coverage and mutants, the constraints for 
 
 Open:
 
-- The design is not signed off. The clock tree and global route are built. Detailed routing ran for
-  eight passes, from 28,154 violations down to 29 (run route-2), but its ninth pass had not ended after
-  an hour and the session had to land, so no routed database, GDS or hand-off views exist yet, no full
-  run of the sign-off command has been made, and `runs/signoff.csv` is not recorded. The route stage now
-  stops after eight passes and saves its database, and a new repair stage reroutes the nets that the
-  remaining violations name; that stage has not run yet.
+- The design is not signed off. Detailed routing ran all 64 passes in 4 h 47 min at eleven threads and
+  left 4 violations, from 28,154 after the first pass (run route-2). All 4 are M4 spacing between a
+  filter bank and the first read-data wire of the bank stacked beside it, at the four places where two
+  banks meet, which points at the floorplan. A new repair stage reroutes the nets that the remaining
+  violations name; it had started on those 4 nets but not ended when the session landed. So no filled
+  or final database, GDS or hand-off views exist yet, no full run of the sign-off command has been
+  made, and `runs/signoff.csv` is not recorded.
 - On the global-route database the sign-off checks placement, size, structure, grid, equiv, macros,
   crossings, gatesim and rtl pass, and drc passes on a GDS streamed from it without signal wires. The
   scan shift and four-state scripts pass on its netlist. None of this stands in for a run on the final

@@ -118,11 +118,36 @@ passed all nine chains (SCAN PASS) and ``scripts/xcheck.sh`` found no unknown co
 reset in 965 ``clk`` and 107 ``pclk`` cycles (XCHECK PASS). All 582 ports but the two unread
 ``apb_paddr`` bits and the supplies sit on one buffer each.
 
+Timing checks on the routed database
+------------------------------------
+
+The sign-off command then judged the routed database before fill (``-D layout=`` on this run's
+``5_2_route.odb``, four threads, ``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,routing``), with its own extraction. These are not the final layout's figures:
+
+- corners and parasitics: PASS.
+- slack: 31 of 36 items pass, setup in ``func`` at every corner among them (worst +17.5 ps at SS and
+  +199.8 ps at FF, read from the reports' worst paths; hold at SS +6.4 ps). Misses:
+
+  - hold in ``func`` and ``shift`` at FF: -6.0 ps, 6 endpoints (11.9 ps in all), from
+    ``gen_bank[12]``'s ``sram_write`` register to its SRAM's ``we_in``;
+  - setup in ``shift`` at SS, TT and FF: -5.30, -4.73 and -4.41 ns, the 89 ``pclk`` scan flops, from
+    ``scan_en``. The shift SDC bounds every path from ``clk`` to ``pclk`` by the crossing bound of
+    1.111 ns, and ``scan_en`` is an input on ``clk``, so its 4 ns budget and its 2 ns tree to the
+    ``pclk`` flops' SE pins meet that bound instead of the shift period. The cause is in
+    ``constraints/avellino_rfa_shift.sdc``, not in the layout; it was not changed, because a change of
+    the constraints reruns the flow from the floorplan.
+
+- electrical: 11 of 13 items pass; slew at SS in both modes fails on 54 pins, worst 382 ps against
+  the limit of 320 ps.
+
 Open
 ----
 
 - No filled or final database, GDS, hand-off views or full sign-off run exist; ``runs/signoff.csv``
   is not recorded.
 - Routing, antenna, power, IR drop, LVS and every timing check are not judged on a final layout.
+- The shift-mode bound on ``scan_en`` to the ``pclk`` scan flops, the 6 hold endpoints at FF and the
+  54 slew misses at SS, as found on the routed database.
 - The 4 violations at the bank pairs stand until the repair stage or a floorplan change clears them.
 - Why the ninth pass took 78 minutes was not found.

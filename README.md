@@ -23,10 +23,10 @@ derate, and timing before detailed routing rests on estimated wires, so those fi
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +11.2 ps after the clock tree, global route | route-1 |
-| Hold at SS and FF | at least 0 | +27.5 ps at SS, +10.0 ps at FF, global route | route-1 |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +11.2 ps at global route; +17.5 ps in sign-off's slack check on the routed database before fill | route-1, route-2 |
+| Hold at SS and FF | at least 0 | +27.5 ps at SS, +10.0 ps at FF, global route; -6.0 ps at FF on 6 SRAM write enables in sign-off's check of the routed database | route-1, route-2 |
 | APB clock | 100 MHz | worst pclk path +4.5 ns, crossings within their 1.111 ns bound by +469 ps, placed | place-1 |
-| Scan shift | 100 MHz | not yet timed after routing; all nine chains shift on the global-route netlist | route-2 |
+| Scan shift | 100 MHz | chains shift on the global-route netlist; setup in `shift` misses by 5.3 ns at SS on the 89 `pclk` scan flops' SE pins, because the shift SDC bounds `scan_en` to them by the 1.111 ns crossing bound | route-2 |
 | Utilization | 56% | 55.6% at the floorplan, 56.4% placed | place-1 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | place-1 |
 | SLVT share | at most 28% of cells | 14.4% placed, 11.8% after the clock tree | place-1, route-1 |
@@ -55,6 +55,10 @@ Open:
   violations name; it had started on those 4 nets but not ended when the session landed. So no filled
   or final database, GDS or hand-off views exist yet, no full run of the sign-off command has been
   made, and `runs/signoff.csv` is not recorded.
+- Sign-off's timing checks on the routed database before fill (run route-2): setup in `func` passes at
+  every corner; hold misses by 6.0 ps at FF on 6 SRAM write enables; setup in `shift` misses on the
+  `pclk` scan flops through a constraint fault in `constraints/avellino_rfa_shift.sdc` (the crossing
+  bound from `clk` to `pclk` also catches `scan_en`); 54 pins miss the 320 ps slew limit at SS.
 - On the global-route database the sign-off checks placement, size, structure, grid, equiv, macros,
   crossings, gatesim and rtl pass, and drc passes on a GDS streamed from it without signal wires. The
   scan shift and four-state scripts pass on its netlist. None of this stands in for a run on the final

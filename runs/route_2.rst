@@ -140,6 +140,9 @@ exceptions,routing``), with its own extraction. These are not the final layout's
 
 - electrical: 11 of 13 items pass; slew at SS in both modes fails on 54 pins, worst 382 ps against
   the limit of 320 ps.
+- routing: 5 of 6 items pass (no open, no short, everything inside the die); the one miss is the 4 M4
+  spacing markers at the bank pairs, the same ones that the router left.
+- clocks, sdc, constrained and exceptions had not ended when the session landed.
 
 Open
 ----

@@ -142,7 +142,10 @@ exceptions,routing``), with its own extraction. These are not the final layout's
   the limit of 320 ps.
 - routing: 5 of 6 items pass (no open, no short, everything inside the die); the one miss is the 4 M4
   spacing markers at the bank pairs, the same ones that the router left.
-- clocks, sdc, constrained and exceptions had not ended when the session landed.
+- clocks (16 of 16), constrained (19 of 19) and exceptions (3 of 3): PASS.
+- sdc: OPEN, and only on the four items that stand in ``signoff/pending`` (drivers, loads and port
+  budgets that the locked limits do not give).
+- The verdict of this partial run was SIGNOFF FAIL, with routing, slack and electrical failed.
 
 Open
 ----

@@ -59,6 +59,8 @@ Open:
   every corner; hold misses by 6.0 ps at FF on 6 SRAM write enables; setup in `shift` misses on the
   `pclk` scan flops through a constraint fault in `constraints/avellino_rfa_shift.sdc` (the crossing
   bound from `clk` to `pclk` also catches `scan_en`); 54 pins miss the 320 ps slew limit at SS.
+  There, clocks, constrained, exceptions, corners and parasitics pass, routing has no open or short but
+  the 4 spacing markers, and sdc is open only on its four pending rows.
 - On the global-route database the sign-off checks placement, size, structure, grid, equiv, macros,
   crossings, gatesim and rtl pass, and drc passes on a GDS streamed from it without signal wires. The
   scan shift and four-state scripts pass on its netlist. None of this stands in for a run on the final

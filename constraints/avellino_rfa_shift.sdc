@@ -83,8 +83,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Core and APB crossings
 # clk and pclk stay asynchronous while the chains shift. No chain crosses between them, so the
-# functional crossings keep their bound of one core period and have no hold check.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# functional crossings between registers keep their bound of one core period and have no hold check.
+# The bounds start at the registers' clock pins, not at the clocks: scan_en is timed on clk like the
+# chains and also reaches the pclk chain, where it keeps its shift budget and its hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]

@@ -16,7 +16,7 @@ KLAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS       := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: cts route final views handoff eco eco-round final-views
+.PHONY: cts route route-repair final views handoff eco eco-round final-views
 .PHONY: stage-cts stage-cts-repair stage-global-route stage-detail-route stage-route-repair stage-fill stage-final
 
 # Clock tree stages
@@ -35,11 +35,16 @@ stage-global-route: stage-cts-repair
 stage-detail-route: stage-global-route
 	$(call run_stage,5_2_route,flow/detail_route.tcl,$(BACKEND_INPUTS) $(BUILD)/5_1_grt.odb)
 
+# The repair stage stays out of the chain. On route-2's database it began a full pass over the die
+# (661 violations at 80% of its first pass, after 28 minutes), for 4 markers that sit where two
+# stacked filter banks meet and so come from the floorplan. Run it by hand with make route-repair.
 stage-route-repair: stage-detail-route
 	$(call run_stage,5_2_repair,flow/route_repair.tcl,flow/violations.tcl $(BACKEND_INPUTS) $(BUILD)/5_2_route.odb)
 
-stage-fill: stage-route-repair
-	$(call run_stage,5_3_fill,flow/fill.tcl,$(BACKEND_INPUTS) $(BUILD)/5_2_repair.odb)
+route-repair: stage-route-repair
+
+stage-fill: stage-detail-route
+	$(call run_stage,5_3_fill,flow/fill.tcl,$(BACKEND_INPUTS) $(BUILD)/5_2_route.odb)
 
 route: stage-fill
 
@@ -93,8 +98,12 @@ handoff: views
 ECO_BUILD = $(BUILD)/eco
 export ECO_SOURCE
 
+# The ECO's router is pinned at 8 threads, so that a sign-off run fits beside it.
+ECO_ROUTE_THREADS := 8
+
 eco: views
-	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_SOURCE=$(abspath $(BUILD)) eco-round
+	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_SOURCE=$(abspath $(BUILD)) \
+		ROUTE_THREADS=$(ECO_ROUTE_THREADS) eco-round
 
 eco-round:
 	$(call run_stage,5_3_fill,flow/eco.tcl,$(BACKEND_INPUTS) $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/final/avellino_rfa_slow.spef)

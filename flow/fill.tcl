@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
-open_corner_stage 5_2_repair
+open_corner_stage 5_2_route
 
 # Fill every row gap
 filler_placement $filler_masters

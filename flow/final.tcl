@@ -57,15 +57,23 @@ report_corner_summary "final func" $reports/6_final_summary.txt
 report_clock_figures "final func" $reports/6_final_summary.txt
 
 # Add up the signal wire
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { incr length [$wire getLength] }
+# dbWire's length comes back as an unconverted uint64_t in Tcl, so the router's per-net lengths are
+# written to a file and summed.
+set signal_nets {}
+foreach net [get_nets *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ni {POWER GROUND}} { lappend signal_nets $net }
 }
-set line [format "final: signal wire %.0f um" [expr {double($length) / $dbu}]]
+suppress_message GRT 240
+report_wire_length -net $signal_nets -detailed_route -file $reports/6_final_wire_length.csv
+set length 0.0
+set channel [open $reports/6_final_wire_length.csv]
+gets $channel
+while {[gets $channel row] >= 0} {
+    if {[llength $row] != 4} { error "final: unparsed wire length row: $row" }
+    set length [expr {$length + [lindex $row 2]}]
+}
+close $channel
+set line [format "final: signal wire %.0f um" $length]
 puts $line
 set channel [open $reports/6_final_summary.txt a]
 puts $channel $line

@@ -63,3 +63,12 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from = ["u_regs.u_config.response_data", "u_regs.u_config.response_error"]
 reason = "held stable while the acknowledge is high, and read only under the synchronized acknowledge"
+
+# Hand-off views committed for integration (make handoff), held to the ones that make views builds
+[[rebuilt]]
+committed = "views/avellino_rfa.lef"
+built = "build/flow/final/avellino_rfa.lef"
+
+[[rebuilt]]
+committed = "views/avellino_rfa_*.lib"
+built = "build/flow/final/avellino_rfa_*.lib"

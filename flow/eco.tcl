@@ -25,6 +25,10 @@ report_corner_summary "before ECO" $reports/5_3_eco_summary.txt
 
 set block [ord::get_db_block]
 
+# Take the fillers out first: remove_fillers leaves locked ones in place, and they would then fill the
+# rows that the new cells need (DPL-0036 on every new cell).
+remove_fillers
+
 # Record every instance and hold it in place
 # Only new and resized cells may move in the legalization below.
 set before {}
@@ -34,7 +38,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
-remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp

@@ -1,8 +1,11 @@
-# avellino_rfa placed layout picture
+# avellino_rfa layout picture
+# IMAGE_DB and IMAGE_PNG pick another database and picture than the placed one.
 
 source flow/settings.tcl
 source flow/load.tcl
-read_db $flow_build/3_place.odb
+set image_db [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "$flow_build/3_place.odb"}]
+set image_png [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "$flow_build/avellino_rfa_placed.png"}]
+read_db $image_db
 
 # Show cells, macros and pins without the supply straps
 gui::set_display_controls "*" visible true
@@ -15,5 +18,5 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 1600 [file normalize $flow_build/avellino_rfa_placed.png]
-puts "flow: wrote $flow_build/avellino_rfa_placed.png"
+save_image -area $area -width 1600 [file normalize $image_png]
+puts "flow: wrote $image_png"

@@ -46,6 +46,12 @@ module avellino_rfa_tb;
         int unsigned accept_edge;
     } notice_record_t;
 
+    typedef struct {
+        int          lane;
+        logic [39:0] addr;
+        int unsigned handshake_edge;
+    } lane_record_t;
+
     // Clocks and resets
     real         period_ns;
     int          period_ps;
@@ -214,6 +220,9 @@ module avellino_rfa_tb;
     int unsigned notices_total;
     bit          notice_logging;
     notice_record_t notice_log[$];
+    bit          lane_logging;
+    lane_record_t lookup_log[$];
+    lane_record_t inval_log[$];
     logic [39:0] hash_seed;
 
     // Command driver
@@ -371,6 +380,7 @@ module avellino_rfa_tb;
         invals_total = 0;
         notices_total = 0;
         notice_logging = 0;
+        lane_logging = 0;
         hash_seed = '0;
         for (int lane = 0; lane < 4; lane++) begin
             lookup_queue[lane].delete();
@@ -644,10 +654,16 @@ module avellino_rfa_tb;
                 lookups_accepted[lane]++;
                 lookups_total++;
                 last_lookup_edge[lane] = this_edge;
+                if (lane_logging) begin
+                    lookup_log.push_back('{lane: lane, addr: l2_lookup_addr[40*lane +: 40], handshake_edge: this_edge});
+                end
             end
             if (l2_inval_valid[lane] && l2_inval_ready[lane]) begin
                 invals_total++;
                 last_inval_edge[lane] = this_edge;
+                if (lane_logging) begin
+                    inval_log.push_back('{lane: lane, addr: l2_inval_addr[40*lane +: 40], handshake_edge: this_edge});
+                end
             end
         end
         for (int lane = 0; lane < 2; lane++) begin
@@ -2183,6 +2199,126 @@ module avellino_rfa_tb;
         set_streams(0, 0, 100);
     endtask
 
+    // One lane at a time holds the marked hits of a walk in its reorder slots
+    task automatic test_flush_order();
+        watchdog_edges = 12000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+        for (int lane = 0; lane < 4; lane++) begin
+            flush_walk(lane, 0);
+            flush_walk(lane, 1);
+        end
+    endtask
+
+    task automatic flush_walk(input int lane, input bit stalled);
+        logic [39:0] lines[$];
+        logic [39:0] walk[$];
+        bit          hit_line [logic [39:0]];
+        int          walk_tag;
+        int unsigned first_count;
+        int unsigned mark_edge;
+        int unsigned done_edge;
+        int unsigned last_hit_edge;
+        int          marked_hits;
+        int          late_hits;
+        bit          found;
+
+        // Insert the lines into the epoch that the ACQUIRE retires
+        for (int j = 0; j < 10; j++) begin
+            lines.push_back(rand40());
+            hit_line[lines[j]] = 1;
+        end
+        insert_and_wait(lines);
+        acquire(300);
+
+        // Follow every second hit with a miss, which leaves the output register empty for a cycle
+        for (int j = 0; j < lines.size(); j++) begin
+            walk.push_back(lines[j]);
+            if (j % 2 == 1 && j < lines.size() - 2) begin
+                walk.push_back(rand40());
+            end
+        end
+        lookup_log.delete();
+        inval_log.delete();
+        lane_logging = 1;
+
+        if (stalled) begin
+            // Queue the results behind a stalled lane, then release it at full rate
+            $display("edge %0d: lane %0d, WALK_END with %0d lookups queued behind l2_inval_ready low", edge_count, lane, walk.size());
+            inval_force_low[lane] = 1;
+            foreach (walk[j]) begin
+                lookup_queue[lane].push_back(walk[j]);
+            end
+            wait_inputs_taken(200);
+            wait_edges(20);
+            walk_tag = send_command(OP_WALK_END, 0, 0);
+            wait_tag_accepted(walk_tag, 100);
+            wait_edges(40);
+            if (tag_done[walk_tag]) begin
+                bench_fail($sformatf("WALK_END completed while lane %0d held its marked hits", lane));
+            end
+            inval_force_low[lane] = 0;
+        end else begin
+            // Send WALK_END as the first lookup is accepted, so that the marked ones are still in the pipeline
+            $display("edge %0d: lane %0d, WALK_END with marked lookups in flight and l2_inval_ready toggling", edge_count, lane);
+            inval_ready_pct[lane] = 50;
+            first_count = lookups_accepted[lane];
+            foreach (walk[j]) begin
+                lookup_queue[lane].push_back(walk[j]);
+            end
+            while (lookups_accepted[lane] == first_count) begin
+                @(core_sampled);
+            end
+            walk_tag = send_command(OP_WALK_END, 0, 0);
+            wait_tag_accepted(walk_tag, 100);
+        end
+        expect_completion(walk_tag, 0, 600, "WALK_END");
+        wait_inputs_taken(200);
+        wait_lookups_done(300);
+        wait_edges(8);
+        lane_logging = 0;
+        inval_ready_pct[lane] = 100;
+
+        // Lookups up to edge T are marked, T being one edge after the WALK_END handshake
+        mark_edge = tag_accept_edge[walk_tag] + 1;
+        done_edge = tag_done_edge[walk_tag];
+        last_hit_edge = 0;
+        marked_hits = 0;
+        late_hits = 0;
+        foreach (lookup_log[j]) begin
+            if (lookup_log[j].handshake_edge > mark_edge || !hit_line.exists(lookup_log[j].addr)) begin
+                continue;
+            end
+            marked_hits++;
+            found = 0;
+            foreach (inval_log[k]) begin
+                if (!found && inval_log[k].lane == lane && inval_log[k].addr == lookup_log[j].addr) begin
+                    found = 1;
+                    if (inval_log[k].handshake_edge > last_hit_edge) begin
+                        last_hit_edge = inval_log[k].handshake_edge;
+                    end
+                    if (inval_log[k].handshake_edge > tag_accept_edge[walk_tag] + 3) begin
+                        late_hits++;
+                    end
+                end
+            end
+            if (!found) begin
+                bench_fail($sformatf("lane %0d: marked hit %h (lookup at edge %0d) has no invalidation", lane, lookup_log[j].addr, lookup_log[j].handshake_edge));
+            end
+        end
+        $display("edge %0d: lane %0d, %0d marked hits, %0d taken after edge %0d, the last at edge %0d, WALK_END completed at edge %0d",
+                 edge_count, lane, marked_hits, late_hits, tag_accept_edge[walk_tag] + 3, last_hit_edge, done_edge);
+        if (late_hits == 0) begin
+            bench_fail($sformatf("lane %0d: no marked hit was still in the lane when the WALK_END could first complete", lane));
+        end
+        if (done_edge < last_hit_edge + 3) begin
+            bench_fail($sformatf("lane %0d: WALK_END completed at edge %0d, before edge %0d, 3 edges after the last marked hit left",
+                                 lane, done_edge, last_hit_edge + 3));
+        end
+        wait_filter_idle(700);
+    endtask
+
     initial begin
         #0.002;
         $display("test %s, clk period %.3f ns, pclk period %.1f ns", test_name, period_ns, PCLK_PERIOD_NS);
@@ -2194,12 +2330,16 @@ module avellino_rfa_tb;
             "hold_full":     test_hold_full();
             "rob_full":      test_rob_full();
             "commands":      test_commands();
-            "epoch":         test_epoch();
+            "epoch": begin
+                test_epoch();
+                test_flush_order();
+            end
             "sweep_hammer":  test_sweep_hammer();
             "seed_reset":    test_seed_reset();
             "stale_tables":  test_stale_tables();
             "reset_traffic": test_reset_traffic();
             "reset_apb":     test_reset_apb();
+            "flush_order":   test_flush_order();
             default: bench_fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

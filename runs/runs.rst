@@ -41,11 +41,21 @@ beside this file give the cause and the fix.
      - `route_1.rst`
    * - route-2
      - cbbf644 / aff3ebf
-     - detailed routing, ninth pass (not ended)
+     - detailed routing, 64 passes
      - +11.2 (global route)
      - 0
      - +10.0 (fast, global route)
      - 0
-     - 29 after the eighth pass, 14 at 70% of the ninth
+     - 4 after 64 passes
      - 8,386 (+11,806 macros)
      - `route_2.rst`
+   * - final-1
+     - cbbf644 / f41d42f
+     - fill, GDS, full sign-off run
+     - +17.5
+     - 0
+     - -6.0 (fast)
+     - 0
+     - 4 (sign-off routing); drc passes
+     - 8,224 (+11,806 macros)
+     - `final_1.rst`

@@ -16,7 +16,7 @@ KLAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS       := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: cts route route-repair final views handoff eco eco-round final-views
+.PHONY: cts route route-repair final views handoff eco eco-round image-final
 .PHONY: stage-cts stage-cts-repair stage-global-route stage-detail-route stage-route-repair stage-fill stage-final
 
 # Clock tree stages
@@ -85,13 +85,6 @@ endef
 views: stage-final
 	$(view_recipes)
 
-# Copy the abstract and timing models into views/, where they are committed for integration
-# The sign-off check rebuilt holds the committed copies to the ones that make views builds.
-handoff: views
-	@mkdir -p views
-	@cp $(FINAL)/avellino_rfa.lef $(FINAL)/avellino_rfa_slow.lib $(FINAL)/avellino_rfa_fast.lib views/
-	@ls -l views
-
 # ECO round on the final database
 # A round reads $(BUILD)'s final database and SPEF and builds a new variant in $(BUILD)/eco, whose
 # final/ then holds the views. Run it again with BUILD=$(BUILD)/eco for a further round.
@@ -109,3 +102,18 @@ eco-round:
 	$(call run_stage,5_3_fill,flow/eco.tcl,$(BACKEND_INPUTS) $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/final/avellino_rfa_slow.spef)
 	$(final_stage)
 	$(view_recipes)
+
+# Copy the ECO round's abstract and timing models into views/, where they are committed for integration
+# The sign-off check rebuilt holds the committed copies to the ones that make eco builds.
+handoff: eco
+	@mkdir -p views
+	@cp $(ECO_BUILD)/final/avellino_rfa.lef $(ECO_BUILD)/final/avellino_rfa_slow.lib \
+		$(ECO_BUILD)/final/avellino_rfa_fast.lib views/
+	@ls -l views
+
+# Picture of the ECO round's layout
+image-final:
+	@IMAGE_DB=$(ECO_BUILD)/final/avellino_rfa.odb IMAGE_PNG=$(ECO_BUILD)/avellino_rfa_final.png IMAGE_WIDTH=1000 FLOW_BUILD=$(BUILD) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit flow/image.tcl \
+		> $(BUILD)/logs/6_image.log 2>&1 || { tail -n 20 $(BUILD)/logs/6_image.log; exit 1; }
+	@echo "flow: wrote $(ECO_BUILD)/avellino_rfa_final.png"

@@ -1,5 +1,5 @@
 # avellino_rfa layout picture
-# IMAGE_DB and IMAGE_PNG pick another database and picture than the placed one.
+# IMAGE_DB, IMAGE_PNG and IMAGE_WIDTH pick another database, picture and width than the placed one's.
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -13,10 +13,12 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/*" visible false
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 1600 [file normalize $image_png]
+set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -area $area -width $image_width [file normalize $image_png]
 puts "flow: wrote $image_png"

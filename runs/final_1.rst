@@ -106,3 +106,17 @@ change of the power grid, which reruns the flow from the floorplan; neither was 
 The mutation run drew one survivor in the whole-design draw (number 3, lane 3's reorder buffer no
 longer counting marked lookups in its slots towards the WALK_END). The epoch run now holds a walk's
 marked hits in each lane's reorder slots, and a later ``--only mutants`` run caught all 30.
+
+Project scripts on the final netlist
+------------------------------------
+
+The project's own scripts ran on the netlist and database of this layout
+(``build/flow/final/avellino_rfa.v`` and ``.odb``):
+
+- ``scripts/xcheck.sh``: no control output unknown after reset in 965 ``clk`` and 107 ``pclk`` cycles
+  (XCHECK PASS, 38 s).
+- ``scripts/scan_shift.sh``: a pattern shifted through all nine chains with no mismatch (SCAN PASS,
+  4 min 13 s).
+- ``make check-floorplan``: utilization 58.6% placed (56% to 65% allowed), aspect ratio 1.001, SLVT
+  12.9% of 57,838 cells, 8,026 scan flops on nine chains, chain 8 on ``pclk`` alone, and no chain
+  ending on a synchronizer's first stage (all passed).

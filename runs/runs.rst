@@ -59,3 +59,13 @@ beside this file give the cause and the fix.
      - 4 (sign-off routing); drc passes
      - 8,224 (+11,806 macros)
      - `final_1.rst`
+   * - eco-1
+     - cbbf644 / this row's commit
+     - ECO round, GDS, full sign-off run
+     - +14.1
+     - 0
+     - +4.6 (fast)
+     - 0
+     - 4 (sign-off routing); drc passes
+     - 8,226 (+11,806 macros)
+     - `eco_1.rst`

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-final=build/flow/final
+final=build/flow/eco/final
 passed=0
 failed=0
 failures=()
@@ -24,8 +24,8 @@ step() {
     fi
 }
 
-# Build every level from the sources to GDS and the hand-off views
-step build make views
+# Build every level from the sources to GDS, the ECO round on the routed database and its views
+step build make eco
 
 # Run the sign-off command on the whole configuration
 step command signoff run signoff/avellino_rfa.toml -j "$jobs" --out build/signoff/avellino_rfa

@@ -3,10 +3,11 @@ power.from_ns = "workload_start_ns"
 power.to_ns = "workload_end_ns"
 design = "design.json"
 
-# The layout under judgement; -D layout=... -D stream=... judge another database and GDS while working
+# The layout under judgement, the ECO round's (make eco); -D layout=... -D stream=... judge another
+# database and GDS while working
 [vars]
-layout = "build/flow/final/avellino_rfa.odb"
-stream = "build/flow/final/avellino_rfa.gds"
+layout = "build/flow/eco/final/avellino_rfa.odb"
+stream = "build/flow/eco/final/avellino_rfa.gds"
 
 [files]
 synth = "build/flow/results/asap7/avellino_rfa/base/1_2_yosys.v"
@@ -64,11 +65,11 @@ scheme = "qualified"
 from = ["u_regs.u_config.response_data", "u_regs.u_config.response_error"]
 reason = "held stable while the acknowledge is high, and read only under the synchronized acknowledge"
 
-# Hand-off views committed for integration (make handoff), held to the ones that make views builds
+# Hand-off views committed for integration (make handoff), held to the ones that make eco builds
 [[rebuilt]]
 committed = "views/avellino_rfa.lef"
-built = "build/flow/final/avellino_rfa.lef"
+built = "build/flow/eco/final/avellino_rfa.lef"
 
 [[rebuilt]]
 committed = "views/avellino_rfa_*.lib"
-built = "build/flow/final/avellino_rfa_*.lib"
+built = "build/flow/eco/final/avellino_rfa_*.lib"

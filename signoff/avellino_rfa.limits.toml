@@ -28,10 +28,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Port budgets by interface
+# Port budgets by interface, in every mode: the functional outputs still toggle while the chains shift
 [[timing.port]]
 name = "l2_*"                       # L2 lookup and invalidation lanes, north
-modes = ["func"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
@@ -39,7 +38,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "fn_*"                       # fence commands, completions, write tap and status, west
-modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
@@ -47,7 +45,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "ln_*"                       # link notices and acknowledgments, south
-modes = ["func"]
 input_ns = [0.0, 0.610]
 output_ns = [0.0, 0.610]
 driver = "BUFx2_ASAP7_75t_R"
@@ -55,17 +52,22 @@ load_ff = 10
 
 [[timing.port]]
 name = "apb_*"                      # APB3 slave on pclk, east
-modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan enable and chains, east: 40% of the period of the clock that times them (4 ns in shift)
 [[timing.port]]
-name = "scan_*"                     # scan enable and chains, east
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks and asynchronous resets: driver and load only; their delays are bounded by max_delay_ns
+[[timing.port]]
+name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -87,3 +89,8 @@ min = 3.6
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 187.650 x 187.920 um, core 185.490 x 185.760 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35264

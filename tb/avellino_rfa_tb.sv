@@ -218,6 +218,8 @@ module avellino_rfa_tb;
     bit          notice_presented [2];
     logic [39:0] notice_current [2];
     int unsigned notices_total;
+    int unsigned tap_edges_total;
+    int unsigned ack_edges_total;
     bit          notice_logging;
     notice_record_t notice_log[$];
     bit          lane_logging;
@@ -379,6 +381,8 @@ module avellino_rfa_tb;
         lookups_total = 0;
         invals_total = 0;
         notices_total = 0;
+        tap_edges_total = 0;
+        ack_edges_total = 0;
         notice_logging = 0;
         lane_logging = 0;
         hash_seed = '0;
@@ -690,6 +694,8 @@ module avellino_rfa_tb;
         if (fn_wtap_valid && fn_online) begin
             link_tap(int'(fn_wtap_ctx) * 4 + int'(fn_wtap_scope), this_edge);
         end
+        tap_edges_total += fn_wtap_valid ? 1 : 0;
+        ack_edges_total += ln_ack_valid ? 1 : 0;
     endfunction
 
     // Wait for the design
@@ -1150,26 +1156,52 @@ module avellino_rfa_tb;
     task automatic test_workload();
         int unsigned start_count;
         int unsigned start_edge;
+        int unsigned start_taps;
+        int unsigned start_acks;
+        int unsigned start_completions;
+        int unsigned edges;
         real         rate;
         real         start_ns;
-        watchdog_edges = 8000;
+        watchdog_edges = 10000;
         power_on();
         configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
         clear_all_hit_flags();
         apb_write(ADDR_CNT_LOOKUP, 32'h0);
         apb_write(ADDR_CNT_INVAL, 32'h0);
+
+        // Run the release side at its duty limit beside the lookups
+        tap_key_low = 0;
+        tap_key_span = 256;
+        tap_pct = 100;
+        ack_pct = 100;
+        ack_max_count = 1;
+        cpl_ready_pct = 70;
+        traffic_on = 1;
+        fork
+            release_background(32, 1);
+        join_none
         set_streams(100, 0, 100);
         wait_edges(200);
+
+        // Measure over 2000 edges
         start_count = lookups_total;
         start_edge = edge_count;
+        start_taps = tap_edges_total;
+        start_acks = ack_edges_total;
+        start_completions = model.completions_seen;
         start_ns = $realtime;
-        $display("edge %0d: measuring the lookup rate over 2000 edges", edge_count);
+        $display("edge %0d: measuring the lookup rate over 2000 edges, with taps, acks and releases running", edge_count);
         wait_edges(2000);
-        rate = real'(lookups_total - start_count) / real'(edge_count - start_edge);
+        edges = edge_count - start_edge;
+        rate = real'(lookups_total - start_count) / real'(edges);
         $display("FIGURE lookup_rate %.3f", rate);
         $display("FIGURE workload_start_ns %.1f", start_ns);
         $display("FIGURE workload_end_ns %.1f", $realtime);
+        $display("edge %0d: taps busy %.3f, acks busy %.3f of the edges, %0d completions", edge_count,
+                 real'(tap_edges_total - start_taps) / real'(edges), real'(ack_edges_total - start_acks) / real'(edges),
+                 model.completions_seen - start_completions);
         set_streams(0, 0, 100);
+        traffic_on = 0;
         if (rate < 3.6) begin
             bench_fail($sformatf("sustained lookup rate %.3f is below 3.6 per cycle", rate));
         end

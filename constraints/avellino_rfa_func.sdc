@@ -82,10 +82,12 @@ foreach {pattern clock delay} $budgets {
 
 # Flow scan enable
 # In the flow, scan_en arrives 4.889 ns before the core edge, which leaves it the 6 ns that shift mode
-# gives it at 10 ns, so repair does not size its tree for one core period.
+# gives it at 10 ns, so repair does not size its tree for one core period. Both delays count from the
+# mean clock arrival, as every other port's do, so that hold repair sees the real margin.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay -clock clk -max -4889 [get_ports scan_en]
-    set_input_delay -clock clk -min 0 [get_ports scan_en]
+    set scan_enable_reference [at_mean_arrival clk]
+    set_input_delay {*}$scan_enable_reference -max -4889 [get_ports scan_en]
+    set_input_delay {*}$scan_enable_reference -min 0 [get_ports scan_en]
 }
 
 # Resets

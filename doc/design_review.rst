@@ -204,5 +204,7 @@ specification.
        M9 straps alone gave an estimated 10.5% drop on VDD and 39.8% on VSS.
      - major
      - The rails climb to M7 link straps that join the M8/M9 mesh, and the
-       macros join the grid at M7. The estimate is 0.95% and 0.88% at SS.
-     - ``flow/ir_estimate.tcl`` (an estimate) and the sign-off check ``ir``
+       macros join the grid at M7. The flow's own estimate of 0.95% and 0.88%
+       used too little macro current, and sign-off read 3.55% and 4.26%
+       (run eco-1). The grid was redesigned for sign-off's currents (G rows).
+     - The sign-off check ``ir``

@@ -13,7 +13,7 @@ The core is 185.490 x 185.760 um (aspect ratio 1.001) inside a die of 187.650 x 
 fixed at RTL freeze from the first full synthesis: 7,188 um\ :sup:`2` of cells after scan flop
 replacement, about 269 um\ :sup:`2` of taps and 11,806 um\ :sup:`2` of macros at 56% utilization
 (55.6% measured at the floorplan, 56.4% after placement in run place-1). The ring also sets a lower
-bound: four banks of 42.0 um stack to 168 um on the west and east edges.
+bound: four banks of 42.0 um and two gaps of 2.16 um stack to 172.3 um on the west and east edges.
 
 Macro placement
 ---------------
@@ -25,7 +25,9 @@ Macro placement
      - Place
      - Orientation
    * - Banks 0 to 3 and 8 to 11
-     - columns of four on the west and east core edges, with a 16 um channel on the inner side
+     - columns of four on the west and east core edges, with a 16 um channel on the inner side; the
+       outer banks stand 2.16 um off, so that the first read-data pin at a bank's corner is clear of
+       the next bank
      - pins toward the centre; the lower two of each column flipped so that the read data of all four
        face the middle
    * - Banks 4 to 7 and 12 to 15
@@ -46,10 +48,11 @@ edge, and APB, scan, ``pclk`` and ``presetn`` on the east edge.
 Power grid
 ----------
 
-Followpin rails on M1 and M2 climb to vertical M7 link straps, which join a mesh of horizontal M8 and
-vertical M9 straps. The macros join the grid at M7, so the mesh runs on over them. The flow's own
-estimate of the static drop, fed at the bump sites, is 0.95% on VDD and 0.88% on VSS at SS (run
-route-1), against the limit of 2%.
+Followpin rails on M1 and M2 climb through one-cut stacks to vertical M7 links, one per net every
+5.4 um, which join a mesh of horizontal M8 and vertical M9 straps. The macros join the grid at M7, so
+the mesh runs on over them, and the register files, which draw about 6 mW each from a small area, have
+dense M7 straps of their own. The drop is judged by the sign-off check ``ir``, fed at the bump sites
+that the integration notes give.
 
 Measured results
 ----------------

@@ -123,11 +123,15 @@ Pins and budgets
    * - East
      - ``scan_en``, then ``scan_in`` and ``scan_out`` of each chain, below
        the APB pins
-     - 4 ns, mode ``shift`` only
-     - shift clock
+     - 40% of the period of the clock that times them: 4 ns in mode
+       ``shift``, 444 ps on ``clk`` in mode ``func`` (chain 8 on ``pclk``)
+     - ``clk``, ``pclk``
 
-Each budget is the input or output delay outside the block in mode ``func``,
-with a BUFx2_ASAP7_75t_R driver and a 10 fF load at each pin. No output
+Each budget is the input or output delay outside the block, counted from the
+mean clock arrival at the block's registers. The functional budgets hold in
+both modes, because the functional outputs still toggle while the chains
+shift. Every pin, ``clk``, ``pclk``, ``rst_n`` and ``presetn`` included, is
+driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. No output
 depends combinationally on an input. The pins are on M5 on the north and south
 edges and on M6 on the east and west edges. Signals use M1 to M7, M8 and
 M9 carry the power mesh, and M7 also carries the link straps from the rails to the mesh.
@@ -135,12 +139,19 @@ M9 carry the power mesh, and M7 also carries the link straps from the rails to t
 Power
 -----
 
-The block expects to be fed from micro-bump sites above its M9 straps, VDD and
-VSS each on a 50 um pitch, offset from each other by half a pitch, and each
-16 um wide. The static IR drop limit
-of the block is 2% per rail, measured from those sites. If the block is fed
-through a grid of your own instead, your drop adds to the block's, and the 2%
-must be shared between the levels.
+The block expects to be fed from micro-bumps placed directly over its M9
+straps, in two square arrays of 16 um pads on a 50 um pitch, one for VDD and
+one for VSS. The VSS array is offset from the VDD array by 25 um in x and in y,
+so each net has 16 sites over the block. Counted from the lower-left corner of
+the die, the first VDD site is at (6.325, 6.460) um and the first VSS site at
+(31.325, 31.460) um, and ``make power-sources`` writes the full list to
+``build/flow/bump_sites.txt``. The M9 straps are on a 5 um pitch, so every pad
+lies over three straps of its own net.
+
+The static IR drop limit of the block is 2% per rail, measured from these
+sites. If you feed the block through a different bump map or a grid of your
+own, your drop adds to the block's, and the 2% must be shared between the
+levels.
 
 Views
 -----

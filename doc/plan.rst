@@ -413,7 +413,13 @@ The banks form a ring round the crossbar, four on each side.
 
 * The west and east sides each have a column of four banks at the core edge,
   pins facing the centre, with a 16 um channel for their bank controllers on
-  the inner side.
+  the inner side. The upper two banks have their data at the bottom and the
+  lower two at the top, so the two middle banks meet data edge to data edge.
+  Where an outer bank's data edge meets the top of the bank next to it, the
+  first read-data pin (``rd_out[0]``, 0.05 um from the corner) would have its
+  wire against the other bank's obstruction. The outer banks therefore stand
+  2.16 um (eight rows) off, and a column is 4 x 42.0 + 2 x 2.16 = 172.3 um tall,
+  6.75 um from the core edge at each end.
 * The north and south sides each have two pairs of banks between the columns.
   The two banks of a pair face each other across a 16 um channel that opens
   toward the centre. A pair is 16.72 + 16 + 16.72 = 49.4 um wide, and both
@@ -490,25 +496,36 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7, and the power mesh uses M8 and M9. The grid has
-followpin rails on M1 and M2 and a mesh of horizontal M8 and vertical M9 straps
-(1.6 um wide, 5.4 um per VDD and VSS pair). The rails climb to vertical M7 link
-straps (0.544 um wide, 10.8 um per pair), which join the mesh. Note that an M8
-strap runs parallel to the rails and covers several of them, so a stack from a
-rail of the other net beneath it cannot reach M9. The link straps take about 11%
-of the M7 tracks. The banks and the register files join the grid at M7, so that
-the mesh runs on over them, and the register files have M7 straps of their own
-at 5.4 um because the core pitch can leave a 6 um macro with one net only. For static
-IR drop the block is fed at the die's micro-bump sites, taken as VDD and VSS
-sites each on a 50 um pitch, offset from each other by half a pitch, and each
-16 um wide over the M9 straps, with a strap of the right net under each site.
+followpin rails on M1 and M2 and a mesh of horizontal M8 straps (1.6 um wide,
+5.4 um per VDD and VSS pair) and vertical M9 straps (1.6 um wide, 5.0 um per
+pair). The rails climb to vertical M7 links, which join the mesh. Note that an
+M8 strap runs parallel to the rails and covers several of them, so a stack from
+a rail of the other net beneath it cannot reach M9.
 
-The limit is 2% per rail, 12.6 mV at 0.63 V. The macros draw
+The links are 0.16 um wide, one per net every 5.4 um, and each rail crossing
+has a stack one cut wide. A stack then blocks one or two M3 to M6 tracks. The
+links are this close because a cell at the end of a row in a 14 um channel must
+not be more than about 3 um of rail from its own net's link. The grid takes
+7.1% of the M7 area, of which 5.9% are the links, and the power shapes block
+10.8% of the M7 track length and under 1% on M3 to M6.
 
-   16 x 2.0 + 2 x 1.2 + 0.8 = 35.2 mW,
+The macros join the grid at M7, so that the mesh runs on over them, with M4 to
+M7 via arrays at a cut pitch of 0.1 um at every crossing of a strap with a
+supply pin. The sign-off current of a macro is its Liberty power at the
+workload's activity plus the figure of the limits, which gives about 6 mW for
+each register file (4.8 mW of it at the two clock pins) and 4.6 mW for each
+bank. A register file draws that from a sixth of a bank's area, so the register
+files have M7 straps of their own, 0.544 um wide and 1.35 um per pair, sized for
+the hold queue, the densest of them at about 57 uW/um\ :sup:`2`. The banks take
+the links that cross them.
 
-and the standard cells' share comes from the activity of the testbench's
-workload run. If this block is placed under a hierarchy, the 2% is shared with
-the levels above it.
+For static IR drop the block is fed at the die's micro-bump sites: two square
+arrays on a 50 um pitch, one for VDD and one for VSS, offset from each other by
+25 um in x and y, with 16 sites per net and 16 um pads. The M9 pitch divides the
+bump pitch, so every pad lies over three straps of its own net, and each site
+is modelled as nine points on them (144 per net). The limit is 2% per rail, and
+the grid aims at 1.7% to leave room for the final layout. If this block is
+placed under a hierarchy, the 2% is shared with the levels above it.
 
 Clocking
 --------

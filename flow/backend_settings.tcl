@@ -16,7 +16,9 @@ set hold_margin 10
 set utilization_ceiling_percent [expr {round(100 * $utilization_ceiling)}]
 
 # Global routing
-set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# M2 and M3 keep more of their tracks for pin access, where route-2's first detailed pass left
+# three quarters of its violations (end-of-line keep-outs and shorts).
+set layer_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set congestion_iterations 100
 
 # Detailed routing

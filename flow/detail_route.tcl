@@ -18,7 +18,7 @@ file mkdir $reports
 set_thread_count $route_threads
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter $route_iterations \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 # Check antennas and opens

@@ -6,7 +6,7 @@ open_stage 2_5_pdn
 set_flow_dont_use
 
 # Place the standard cells
-global_placement -density $place_density -skip_io
+global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding -skip_io
 
 # Stitch the scan chains along the placement
 source flow/scan_stitch.tcl

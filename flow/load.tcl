@@ -50,6 +50,12 @@ proc open_stage {name} {
     read_db $flow_build/$name.odb
     read_sdc $sdc_file
     set_parasitics
+    set_cell_padding
+}
+
+proc set_cell_padding {} {
+    global cell_padding
+    set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 proc save_stage {name} {

@@ -78,9 +78,14 @@ set row_height 0.27
 # Place the west and east columns
 # Each column has four banks on the core edge with their pins toward the centre. The upper two keep
 # their read and write data at the bottom and the lower two are flipped, so data faces the middle.
-set column_y [expr {round(($core_height - 4 * $bank_height) / 2 / $row_height) * $row_height}]
+# The first read-data pin lies at the bank's corner, so where one bank's data edge meets the top of
+# the next, the outer bank stands off by a gap that leaves that pin's wire clear of the obstruction.
+set column_height [expr {4 * $bank_height + 2 * $column_gap}]
+set column_y [expr {round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
+set column_offsets [list [expr {3 * $bank_height + 2 * $column_gap}] [expr {2 * $bank_height + $column_gap}] \
+    [expr {$bank_height + $column_gap}] 0.0]
 for {set k 0} {$k < 4} {incr k} {
-    set y [expr {$column_y + (3 - $k) * $bank_height}]
+    set y [expr {$column_y + [lindex $column_offsets $k]}]
     set upper [expr {$k < 2}]
     put_macro [lindex $banks $k] 0 $y [expr {$upper ? "MY" : "R180"}]
     put_macro [lindex $banks [expr {8 + $k}]] [expr {$core_width - $bank_width}] $y [expr {$upper ? "R0" : "MX"}]

@@ -15,6 +15,7 @@ set core_margin 1.08
 
 # Macro placement
 set bank_channel 16.0
+set column_gap 2.16
 set channel_minimum 14.0
 set macro_row_halo 1.0
 set macro_orientations {R0 MY MX R180}
@@ -35,24 +36,33 @@ set clock_layer_minimum M4
 set power_layers {M8 M9}
 
 # Power grid
-# M7 straps carry the rails to the M8 mesh, because M8 runs parallel to the rails and covers them.
+# M7 links carry the rails to the M8 mesh, because M8 runs parallel to the rails and covers them.
+# The M9 pitch divides the bump pitch, so every bump pad lies over the same three straps of its net.
 set rail_width 0.018
 set rail_pitch 0.54
-set m7_strap_width 0.544
-set m7_strap_pitch 10.8
-set m7_strap_offset 2.7
-set table_strap_pitch 5.4
-set table_strap_offset 1.0
+set link_width 0.16
+set link_pitch 5.4
+set link_offset 1.35
+set table_strap_width 0.544
+set table_strap_pitch 1.35
+set table_strap_offset 0.3
 set mesh_width 1.6
-set mesh_pitch 5.4
-set mesh_offset 1.35
+set m8_pitch 5.4
+set m8_offset 1.35
+set m9_pitch 5.0
+set m9_offset 1.495
+set link_cut_pitch {0.34 0.08}
+set macro_cut_pitch 0.1
+set mesh_cut_pitch 0.114
 
 # Bumps
 set bump_pitch 50.0
 set bump_pad 16.0
 
 # Placement
+# Cells keep one site free on each side, which leaves the router room for pin access on M1 and M2.
 set place_density 0.60
+set cell_padding 1
 set utilization_ceiling 0.65
 
 # Scan

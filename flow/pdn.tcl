@@ -19,8 +19,8 @@ add_pdn_stripe -grid core_grid -layer M7 -width $link_width -pitch $link_pitch -
     -spacing [expr {$link_pitch / 2 - $link_width}]
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -pitch $m8_pitch -offset $m8_offset \
     -spacing [expr {$m8_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -pitch $m9_pitch -offset $m9_offset \
-    -spacing [expr {$m9_pitch / 2 - $mesh_width}] -starts_with POWER
+add_pdn_stripe -grid core_grid -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
+    -spacing [expr {$m9_pitch / 2 - $m9_width}] -starts_with POWER
 
 # Join the layers
 # A rail that lies under an M8 strap of the other net has no way up to M9, so every rail climbs to

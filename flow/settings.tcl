@@ -38,6 +38,7 @@ set power_layers {M8 M9}
 # Power grid
 # M7 links carry the rails to the M8 mesh, because M8 runs parallel to the rails and covers them.
 # The M9 pitch divides the bump pitch, so every bump pad lies over the same three straps of its net.
+# The M9 straps are narrower than the M8 ones, because straps over 1 um wide need 1 um of spacing.
 set rail_width 0.018
 set rail_pitch 0.54
 set link_width 0.16
@@ -47,6 +48,7 @@ set table_strap_width 0.544
 set table_strap_pitch 1.35
 set table_strap_offset 0.3
 set mesh_width 1.6
+set m9_width 1.4
 set m8_pitch 5.4
 set m8_offset 1.35
 set m9_pitch 5.0

@@ -8,7 +8,8 @@ of the revised plan, in which it was read against the requirements and nothing
 was run. F1 to F3 are findings of the protocol models that changed the
 specification, F4 is a case that the testbench found in the first RTL of
 the epoch control, and F5 is a change to the power grid that the first grid
-run called for. Each fix is part of the design plan and the interface
+run called for. G1 to G10 come from the review of the redesigned power grid
+and the gap between stacked banks, read against the requirements alone. Each fix is part of the design plan and the interface
 specification.
 
 .. list-table::
@@ -208,3 +209,72 @@ specification.
        used too little macro current, and sign-off read 3.55% and 4.26%
        (run eco-1). The grid was redesigned for sign-off's currents (G rows).
      - The sign-off check ``ir``
+   * - G1
+     - M9 straps 1.6 um wide on a 5.0 um pair pitch leave 0.9 um gaps, and
+       the technology asks 1.0 um between wires over 1 um wide that run side
+       by side for more than 1.8 um.
+     - critical
+     - M9 straps are 1.4 um wide, which leaves 1.1 um.
+     - Sign-off ``drc`` and ``grid`` on the rebuilt layout (run route-3)
+   * - G2
+     - The requirements give signals M1 to M7 and power M8 and M9, and the
+       grid keeps power on M7 (the links over the core, 5.9% of the M7
+       area, and the register files' straps).
+     - major
+     - None in this grid. An M8 strap runs along the rails and covers both
+       nets, so a rail must reach the mesh through M7 (F5). A grid of thin M8
+       straps over each rail would remove M7 power but was not tried.
+     - Listed as open in the README
+   * - G3
+     - If the block sits under a die-level grid, the 2% is shared between
+       the levels, and the bump map is an assumption of the block's.
+     - major
+     - The limit of this level is the locked 2%, judged from the stated bump
+       array. The integration notes state the array that the block expects
+       and that a different feed shares the 2% between the levels.
+     - Sign-off ``ir`` (run route-3)
+   * - G4
+     - The middle banks of each column still meet data edge to data edge,
+       with each ``rd_out[0]`` 0.038 um from the other bank's M4 obstruction.
+     - major
+     - None. The markers of runs route-2 and eco-1 were all at the outer
+       junctions, and none at the middle ones.
+     - Sign-off ``routing`` on the rebuilt layout (run route-3)
+   * - G5
+     - A one-cut stack at every rail crossing of a link blocks M4 and M6
+       tracks near each rail, so about a third of the M4 and almost half of
+       the M6 tracks cannot carry a wire past a link column.
+     - major
+     - None. The global router counts the blocked tracks per cell, and the
+       rebuilt global route has no overflow (M4 34.5%, M6 10.1% used).
+     - Global route of run route-3
+   * - G6
+     - A cell at the end of a row beside a macro can be 5.4 um of rail from
+       its net's link, not about 3 um.
+     - minor
+     - None. The drop there is judged by sign-off.
+     - Sign-off ``ir`` (run route-3)
+   * - G7
+     - A 0.16 um link blocks five or six M7 tracks with the wide-metal
+       spacing, so the grid blocks about 14% of the M7 tracks, not 10.8%.
+     - minor
+     - The plan gives the figure as 11 to 14%.
+     - Global route of run route-3
+   * - G8
+     - The strips above and below a column and the gaps between its banks are
+       narrower than the plan's 14 um channel rule.
+     - minor
+     - None. Their rows continue into the 16 um channel beside the column,
+       so every row gets a tap within 30 um.
+     - Sign-off ``placement`` and ``make check-floorplan``
+   * - G9
+     - The IR budget gave no supply, corner or standard-cell current.
+     - minor
+     - Sign-off judges the drop at the typical corner (0.7 V, 14 mV for 2%),
+       with the cells' current from the workload run.
+     - Sign-off ``ir`` (run route-3)
+   * - G10
+     - The kit's via rules may not generate 0.1 um arrays for V4 and V5.
+     - minor
+     - None. pdngen builds the arrays, and the deck judges them.
+     - Sign-off ``drc`` (run route-3)

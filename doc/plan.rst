@@ -504,10 +504,15 @@ a rail of the other net beneath it cannot reach M9.
 
 The links are 0.16 um wide, one per net every 5.4 um, and each rail crossing
 has a stack one cut wide. A stack then blocks one or two M3 to M6 tracks. The
-links are this close because a cell at the end of a row in a 14 um channel must
-not be more than about 3 um of rail from its own net's link. The grid takes
-7.1% of the M7 area, of which 5.9% are the links, and the power shapes block
-10.8% of the M7 track length and under 1% on M3 to M6.
+links are this close because a cell in a 14 um channel must not be far from
+its own net's link along the rail (at most 2.7 um inside a row, and up to
+5.4 um at a row end beside a macro). The grid takes 7.1% of the M7 area, of
+which 5.9% are the links. With the spacing that a wide wire needs, the grid
+blocks 11 to 14% of the M7 tracks. The stacks take under 1% of the track length
+on M3 to M6, but a track that passes near a rail meets a stack at every link
+column of that rail's net, so about a third of the M4 tracks and almost half
+of the M6 tracks cannot carry a wire across a link column. The global router
+counts those blocked tracks in each of its cells.
 
 The macros join the grid at M7, so that the mesh runs on over them, with M4 to
 M7 via arrays at a cut pitch of 0.1 um at every crossing of a strap with a

@@ -69,3 +69,43 @@ beside this file give the cause and the fix.
      - 4 (sign-off routing); drc passes
      - 8,226 (+11,806 macros)
      - `eco_1.rst`
+   * - place-2
+     - cbbf644 / 3687bb1 (eco-1's grid)
+     - global route
+     - +16.2
+     - 0
+     - +7.5 (fast)
+     - 0
+     - not routed (pass 0 stopped at half)
+     - 8,411 (+11,806 macros)
+     - `place_2.rst`
+   * - grid-1
+     - cbbf644 / eco-1's layout, grid rebuilt
+     - sign-off ir only
+     -
+     -
+     -
+     -
+     -
+     -
+     - `grid_1.rst`
+   * - power-1
+     - cbbf644 / eco-1's layout, bench of f454ec7
+     - sign-off power only
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1.rst`
+   * - handshake-1
+     - cbbf644 and three faults
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - `handshake_1.rst`

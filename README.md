@@ -23,13 +23,13 @@ those figures are estimates.
 | APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | eco-1 |
 | Scan shift | 100 MHz | setup +455 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist | eco-1 |
 | Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 315.1 ps and 19.7 fF at worst | eco-1 |
-| Static IR drop | at most 2% per rail | 3.55% VDD, 4.26% VSS, at the hold queue's register file | eco-1 |
+| Static IR drop | at most 2% per rail | 3.55% VDD, 4.26% VSS, at the hold queue's register file; 1.418% and 1.256% with the new grid on a copy of the same layout | eco-1, grid-1 |
 | Routing | no violation | 4 M4 spacing markers, no open or short | eco-1 |
 | Utilization | 56% | 55.6% at the floorplan, 58.6% in the final layout | place-1, eco-1 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | place-1 |
 | SLVT share | at most 28% of cells | 12.9% in the final layout | eco-1 |
 | Cells | about 50,000 (limit 100,000) | 49,262 after synthesis, 57,869 counted by `make check-floorplan` in the final layout | eco-1 |
-| Power at TT on the workload | none given | 109.6 mW, 91.0 mW of it in the SRAMs | eco-1 |
+| Power at TT on the workload | none given | 110.4 mW, 91.0 mW of it in the SRAMs, with the release side at its duty limit | power-1 |
 | Lookup latency, every bank | at most 8 cycles | 7 cycles | bench `+test=latency` |
 | Sustained lookup rate | at least 3.6 per cycle | 3.974 per cycle | bench `+test=workload` |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff coverage |
@@ -51,29 +51,42 @@ testbench (twelve runs, all passing), coverage and mutants, the constraints for 
 `shift`, and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains,
 clock gates, clock trees and an ECO round on the routed database. On that layout the sign-off command
 passes 26 checks, among them slack (setup and hold in both modes at every corner), electrical, clocks,
-lvs and drc (run eco-1). The hand-off views in `views/` come from it.
+lvs and drc (run eco-1). The hand-off views in `views/` come from it. The locked port entries now give
+every port a budget, driver and load in both modes, and the SDC meets them (the sdc rows are gone
+from `signoff/pending`).
 
-The design is not signed off. Open (each stands in `signoff/pending` with its figure):
+The design is not signed off. The layout is being rebuilt from the floorplan with the changes below,
+and none of them has a sign-off run on a routed layout yet:
 
-- The static IR drop is 3.55% on VDD and 4.26% on VSS, at the three register files west of the
-  centre, which each draw about 6 mW through the narrow stacks of their own grid. Trials on a copy of
-  the database brought them below 2% with denser M7 straps and full via arrays over the register
-  files, but left 2.06% on VSS at 11 cells of the top row (run eco-1). A change of the grid reruns
-  the flow from the floorplan, so none is in the flow yet.
-- Routing leaves 4 M4 spacing markers where two stacked filter banks meet (runs route-2 and eco-1).
-  They come from the gap between the banks, a floorplan change.
-- The locked port entries give no driver to the clock, reset and scan-enable ports and no budget outside
-  each entry's mode, so four items of the check `sdc` stand in `signoff/pending`.
-- The full run of eco-1 ended SIGNOFF FAIL only on pending rows for hold and slew that the ECO had made
-  stale. They were removed, and a run of slack and electrical alone on the same layout followed.
-- The power grid joins the rails to the M8/M9 mesh through M7 link straps, which take about 11% of
-  the M7 tracks. The plan put power on M8 and M9 only; the review table gives the reason (F5).
+- A new power grid for the currents that sign-off uses (run grid-1): one-cut stacks to 0.16 um M7 links
+  every 5.4 um per net, dense M7 straps over the register files, 0.1 um via arrays over the macros,
+  and M9 straps 1.4 um wide on a 5.0 um pitch. The bump model is two 4 x 4 arrays with 144 points
+  per net. On a regridded copy of the eco-1 layout the drop was 1.418% on VDD and 1.256% on VSS.
+- The outer banks of each column stand 2.16 um off their neighbours, to clear the 4 M4 spacing markers
+  of runs route-2 and eco-1.
+- Cells are padded by one site, global routing keeps more of M2 and M3 for pin access, and the flow's
+  scan_en delays count from the mean clock arrival (run place-2). The global route of the rebuild has
+  no overflow, setup +13.4 ps at SS and hold +5.6 ps at FF.
+- The ECO round holds the nets that it does not touch as fixed wiring, so that its router works only
+  at the changed nets. It is being tested on the eco-1 database.
+
+Open (each stands in `signoff/pending` with its figure, from run eco-1):
+
+- ir: 3.55% on VDD and 4.26% on VSS in eco-1. The new grid is in the flow, and the rows stay until the
+  rebuilt layout is judged.
+- routing: 4 M4 spacing markers in eco-1, where two stacked filter banks met.
+- Detailed routing takes hours: route-2 ran 4 h 47 min at eleven threads. The rebuild's first pass left
+  24,837 violations (route-2: 28,154), with fewer on M3 and more M6 spacing at the new grid's stacks.
+- The hold buffers (5,096 after the tree) serve the scan shift paths and the SRAM inputs, so the cell
+  count and utilization stay above the floorplan's (run place-2).
+- The power grid joins the rails to the M8/M9 mesh through M7 links, which take 7.1% of the M7 area,
+  while the requirements put power on M8 and M9 (review rows F5 and G2).
 - One control mutant survives (number 109 of the default draw, in the APB slave's request drop). It
   shortens the request pulse to one `pclk` period, which at the specified clocks changes only the wait
-  states of a transfer that follows the previous one directly (3 instead of 4). The specification allows
-  3 to 6, so no test of the specification can catch it; it stays listed as a survivor.
-- The ECO round's router does not keep to the touched nets: its first passes run over the whole die,
-  and the round took 3 h 26 min at eight threads.
+  states of a transfer that follows the previous one directly (3 instead of 4), within the specified 3
+  to 6. `scripts/handshake.sh` binds a checker of the four-phase handshake into the RTL and catches it
+  (run handshake-1), but the sign-off bench may only use ports and the mutation check simulates a
+  flattened netlist, so it stays a survivor there.
 - The design has one level, so flat timing across a hierarchy does not apply.
 - The SDC sets no limit on clock-path slew, so the project has no script of its own for it; the sign-off
   check `clocks` judges the clock edges.
@@ -89,8 +102,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/avellino_rfa.toml --only lock,design,bench,coverage,mutants`, the flow through
-placement with its checks (`make check-place`), `signoff run --early` on the placed database, and the
+It runs `signoff run signoff/avellino_rfa.toml --only lock,design,bench,coverage,mutants`, the register
+handshake check (`scripts/handshake.sh`), the flow through placement with its checks (`make check-place`), `signoff run --early` on the placed database, and the
 floorplan and scan target check (`make check-floorplan`). Other targets:
 
 | Target | What it does |
@@ -109,6 +122,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |
+| `scripts/handshake.sh [RTL]` | the bench with a checker of the register handshake bound into the RTL (`make handshake`) |
 
 Make `build/` a link to a folder under `/var/cache` before a long run. A stage reruns only when the
 content of its inputs changes.

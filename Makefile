@@ -25,7 +25,7 @@ ORFS_ARGS  := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(a
 SYNTH_INPUTS     := $(RTL) flow/config.mk
 COMMON_INPUTS    := flow/settings.tcl flow/load.tcl constraints/avellino_rfa_func.sdc
 
-.PHONY: all synth floorplan place timing image check-floorplan check-place model ci power-sources signoff clean-flow handshake
+.PHONY: all synth floorplan place timing image check-floorplan check-place model ci power-sources signoff clean-flow handshake check-views
 .PHONY: stage-floorplan stage-macros stage-pins stage-tapcells stage-pdn
 .PHONY: stage-global-place stage-resize stage-detail-place
 
@@ -114,6 +114,12 @@ image: stage-detail-place
 # Floorplan and scan targets on the placed database
 check-floorplan:
 	FLOW_BUILD=$(BUILD) PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Hand-off timing models held to the block that they were written from
+VIEWS_FOLDER ?= $(BUILD)/eco/final
+
+check-views:
+	scripts/check_views.sh $(VIEWS_FOLDER)
 
 # Register handshake checker bound into the RTL
 handshake:

@@ -33,6 +33,9 @@ step command signoff run signoff/avellino_rfa.toml -j "$jobs" --out build/signof
 # Check that no control output is unknown after reset, on the final netlist
 step xcheck scripts/xcheck.sh $final/avellino_rfa.v
 
+# Hold the hand-off timing models to the final block
+step views scripts/check_views.sh $final
+
 # Check the register handshake inside the RTL
 step handshake scripts/handshake.sh
 

@@ -182,6 +182,17 @@ The Makefile builds these views from the final layout.
 The SRAM views of the kit are typical only, and the timing through the macros in
 the Liberty and SPEF-based timing is an estimate.
 
+The Liberty models hold the block's timing without its 5% on-chip variation.
+``make check-views`` compares them with the block for 82 sampled ports at each
+corner (run views-1). Setup, hold and clock-to-output agree within 1 ps, and
+clock-to-output into 10 fF reads up to 7 ps later in the model. With the block's
+derates its setup and hold arcs are 8 to 38 ps worse than the models give, so
+you must apply a derate of your own at the top or keep that much margin on
+paths into and out of the block. A derate set at the top reaches only the
+models' clock-to-output delays, not their setup and hold figures. The models
+also hold only the late clock-to-output delay, so a hold check at the top on a
+path from one of the block's outputs is optimistic.
+
 Scan
 ----
 

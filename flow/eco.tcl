@@ -72,11 +72,15 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, $rewired wires dropped"
 
 # Route the changed nets
+# The detailed router sweeps the whole die in its first passes even for a few changed nets, so it
+# runs only when the repair changed something.
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-set_thread_count $route_threads
-detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
+if {[dict size $touched] > 0} {
+    set_thread_count $route_threads
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+}
 if {![design_is_routed]} {
     error "eco: some nets are not routed"
 }

@@ -109,3 +109,33 @@ beside this file give the cause and the fix.
      -
      -
      - `handshake_1.rst`
+   * - views-1
+     - cbbf644 / eco-1's views
+     - timing models against the block
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views_1.rst`
+   * - eco-2
+     - cbbf644 / final-1's layout
+     - ECO route trials, stopped
+     -
+     -
+     -
+     -
+     - 2 to 5 (held-net trial, pass 32)
+     -
+     - `eco_2.rst`
+   * - route-3
+     - cbbf644 / 5f311e1
+     - detailed routing, pass 0 (stopped in pass 1)
+     - +13.4 (global route)
+     - 0
+     - +5.6 (fast, global route)
+     - 0
+     - 24,837 after pass 0
+     - 8,410 (+11,806 macros)
+     - `route_3.rst`

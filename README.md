@@ -55,8 +55,10 @@ lvs and drc (run eco-1). The hand-off views in `views/` come from it. The locked
 every port a budget, driver and load in both modes, and the SDC meets them (the sdc rows are gone
 from `signoff/pending`).
 
-The design is not signed off. The layout is being rebuilt from the floorplan with the changes below,
-and none of them has a sign-off run on a routed layout yet:
+The design is not signed off. The committed flow now differs from the one that built eco-1 (commit
+df9cacb), and its rebuild has not been routed to the end yet (run route-3), so no layout of the current
+flow has a sign-off run. The figures in the table above and `views/` still come from eco-1. The
+changes are:
 
 - A new power grid for the currents that sign-off uses (run grid-1): one-cut stacks to 0.16 um M7 links
   every 5.4 um per net, dense M7 straps over the register files, 0.1 um via arrays over the macros,
@@ -65,10 +67,11 @@ and none of them has a sign-off run on a routed layout yet:
 - The outer banks of each column stand 2.16 um off their neighbours, to clear the 4 M4 spacing markers
   of runs route-2 and eco-1.
 - Cells are padded by one site, global routing keeps more of M2 and M3 for pin access, and the flow's
-  scan_en delays count from the mean clock arrival (run place-2). The global route of the rebuild has
-  no overflow, setup +13.4 ps at SS and hold +5.6 ps at FF.
-- The ECO round holds the nets that it does not touch as fixed wiring, so that its router works only
-  at the changed nets. It is being tested on the eco-1 database.
+  scan_en delays count from the mean clock arrival (run place-2). The rebuild's global route has no
+  overflow, setup +13.4 ps at SS and hold +5.6 ps at FF (run route-3). `make check-place`,
+  `make check-floorplan` and the early sign-off run pass on its placement.
+- The ECO round skips detailed routing when its repair changes nothing. A way to route only the
+  changed nets was tried and not adopted (run eco-2).
 
 Open (each stands in `signoff/pending` with its figure, from run eco-1):
 
@@ -77,6 +80,10 @@ Open (each stands in `signoff/pending` with its figure, from run eco-1):
 - routing: 4 M4 spacing markers in eco-1, where two stacked filter banks met.
 - Detailed routing takes hours: route-2 ran 4 h 47 min at eleven threads. The rebuild's first pass left
   24,837 violations (route-2: 28,154), with fewer on M3 and more M6 spacing at the new grid's stacks.
+  Route-3 was stopped by the out-of-memory killer in its second pass. Trials on its global route
+  (run route-x) show that most violations of the first pass are M2 pin-access conflicts of the cells,
+  which the grid does not cause.
+- The ECO round's router sweeps the whole die in its first passes (3 h 26 min in eco-1).
 - The hold buffers (5,096 after the tree) serve the scan shift paths and the SRAM inputs, so the cell
   count and utilization stay above the floorplan's (run place-2).
 - The power grid joins the rails to the M8/M9 mesh through M7 links, which take 7.1% of the M7 area,

@@ -8,6 +8,12 @@ SRAM macros inside, and it needs two clocks, two resets, an APB3 bus and a
 scan interface. What the ports and registers do is given in the interface
 specification.
 
+The block is not signed off yet. The README lists what is closed and what is
+open, and ``signoff/pending`` gives each open sign-off item with its figure.
+The views in ``views/`` come from run eco-1, whose power grid differs from the
+current flow's, so they must be rebuilt (``make handoff``) from the next final
+layout before you use them for sign-off at the top.
+
 Clocks
 ------
 
@@ -70,8 +76,8 @@ A core reset of a running port must follow this order:
 #. Read STATUS until the read completes without ``apb_pslverr`` and shows
    bit 0 (online) set, because the APB side learns of the end of the core
    reset a few ``pclk`` cycles late. Then write the seed and CTRL (FILTER_EN,
-   COUNT_EN). After a core reset the filter is disabled and all lookups hit
-   until you do this.
+   COUNT_EN). After a core reset the filter is disabled, and every lookup of
+   the first two walks hits.
    The lookup and notice lanes open by themselves once the sweep after reset
    has ended, about 260 ``clk`` cycles after ``rst_n`` rises.
 
@@ -168,7 +174,8 @@ The Makefile builds these views from the final layout.
      - Final layout. The kit's SRAM macros have no layout and appear as empty
        cells of the same names.
    * - LEF
-     - Abstract with pins, obstructions on M1 to M7, and the power pins on M9
+     - Abstract with pins, obstructions on M1 to M9 over the whole block, and
+       the power pins on M9. Nothing of yours can be routed over the block.
    * - Liberty
      - Timing model of the ports, one file per corner (SS and FF), written
        from an SDC without the clock port's driving cell
@@ -177,7 +184,9 @@ The Makefile builds these views from the final layout.
    * - SPEF
      - Parasitics of the final layout, one file per corner
    * - SDC
-     - Constraints of modes ``func`` and ``shift``
+     - Constraints of mode ``func``, as the flow wrote them. The mode
+       ``shift`` is constrained by ``constraints/avellino_rfa_shift.sdc``,
+       which reads ``at_mean_arrival`` from the installed sign-off command.
 
 The SRAM views of the kit are typical only, and the timing through the macros in
 the Liberty and SPEF-based timing is an estimate.

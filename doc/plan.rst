@@ -497,8 +497,8 @@ Layers and power grid
 
 Signals route on M1 to M7, and the power mesh uses M8 and M9. The grid has
 followpin rails on M1 and M2 and a mesh of horizontal M8 straps (1.6 um wide,
-5.4 um per VDD and VSS pair) and vertical M9 straps (1.6 um wide, 5.0 um per
-pair). The rails climb to vertical M7 links, which join the mesh. Note that an
+5.4 um per VDD and VSS pair) and vertical M9 straps (1.4 um wide, 5.0 um per
+pair, which leaves the 1 um that wide straps need between them). The rails climb to vertical M7 links, which join the mesh. Note that an
 M8 strap runs parallel to the rails and covers several of them, so a stack from
 a rail of the other net beneath it cannot reach M9.
 

@@ -51,10 +51,10 @@ proc open_corner_stage {name {tree_built 1}} {
 }
 
 # Bound scan_en into the APB domain
-# The flow SDC gives scan_en five core periods, but its clk to pclk crossing bound of one period
-# takes priority over that multicycle path at the pclk scan flops, which then fail by 300 ps once
-# the tree exists. A bound from the port itself wins over the clock-to-clock one. Sign-off holds
-# scan_en constant in both modes, so this changes only what the flow repairs.
+# The flow SDC times scan_en on clk with about 6 ns of budget, but at the pclk scan flops the clk to
+# pclk crossing bound of one core period would take over, and they would fail by 300 ps once the tree
+# exists. A bound from the port itself wins over the clock-to-clock one. Sign-off never reads this
+# bound: it holds scan_en low in func, and the shift SDC gives scan_en a budget of its own.
 proc set_flow_exceptions {} {
     if {[info exists ::env(SIGNOFF_MODE)]} return
     set period [get_property [get_clocks clk] period]

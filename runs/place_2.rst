@@ -19,7 +19,7 @@ other port is, that miss is gone:
    :header-rows: 1
 
    * - Before hold repair (4_1_cts, placement parasitics)
-     - route-1 (flow of df9cacb)
+     - the clock tree of route-1, as rebuilt for route-2 and eco-1
      - place-2
    * - Worst hold, SS / FF
      - -283.6 / -173.9 ps
@@ -83,6 +83,14 @@ and 283,069 against 162,140 and 299,304) on less capacity. The database went int
 detailed routing at eight threads as a probe. It was stopped at half of pass 0 (5,381 violations at
 that point against route-2's 6,359), when the new grid was ready, since the grid changes every stack
 from M2 to M7.
+
+Checks on the placement
+-----------------------
+
+``signoff run --early`` on the placed database passed lock, placement, constrained (19 of 19),
+exceptions (3 of 3) and sdc (23 of 23), the last with the locked port entries of commit a555a5e. A
+``--only sdc,goals`` run on the eco-1 layout before it had passed the same 23 sdc items and failed
+only on the four sdc rows of ``signoff/pending``, which that commit removed.
 
 Not checked
 -----------

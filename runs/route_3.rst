@@ -5,7 +5,8 @@ This run rebuilt the frozen RTL (commit cbbf644) from the floorplan with the flo
 the grid of run grid-1 with 1.4 um M9 straps, the 2.16 um gap between stacked banks, padded cells,
 global-route adjustments of 0.55 on M2 and 0.45 on M3, and scan_en at the mean clock arrival. The
 stages up to global route ran at four threads in about 28 minutes, and the clock tree came out as in
-run place-2 (4,396 hold endpoints, 5,096 hold buffers, 63,418 cells).
+run place-2 (4,396 hold endpoints, 5,096 hold buffers, 63,418 cells). ``make check-place`` and
+``make check-floorplan`` passed on its placed database (every item, chains 0 to 8 included).
 
 Global route
 ------------
@@ -36,8 +37,8 @@ The router ran at eleven threads. Pass 0 took 35 min (route-2: 36.8 min) and lef
     eolKeepOut           0   8805      0    432      0    912      0    286      0    221      0      0
     [INFO DRT-0267] cpu time = 05:57:12, elapsed time = 00:34:58, memory = 23673.77 (MB), peak = 25748.37 (MB)
 
-Against route-2, M3 shorts fell from 2,075 to 161 and M3 spacing from 1,207 to 271, while M6 spacing
-rose from 320 to 2,358, next to the new grid's one-cut stacks. At 10% of pass 1 the kernel's
+Against route-2's pass 0 (from its log), M3 shorts fell from 2,075 to 161 and M3 spacing from 1,207
+to 271, while M6 spacing rose from 320 to 2,358, next to the new grid's one-cut stacks. At 10% of pass 1 the kernel's
 out-of-memory killer stopped the router. A trial ECO process (run eco-2) that was meant to have been
 stopped was still running with 26 GB beside it, and the router held 25.9 GB.
 
@@ -48,8 +49,8 @@ stopped was still running with 26 GB beside it, and the router held 25.9 GB.
         elapsed time = 00:01:46, memory = 25852.34 (MB).
     flow: 5_2_route FAILED
 
-The route-2 run took 4 h 47 min in all, so a new start could not have ended with fill, the final
-views and a sign-off run inside this working session, and the router was not started again. The
+Route-2 took 4 h 47 min in all, so a new start would not have left time for fill, the final views
+and a sign-off run, and the router was not started again. The
 global-route database stays as the input of the next attempt. What was learned about the router's
 time is in the record of run route-x.
 

@@ -30,7 +30,7 @@ beside this file give the cause and the fix.
      - 7,453 (+11,806 macros)
      - `place_1.rst`
    * - route-1
-     - cbbf644 / back-end stages
+     - cbbf644 / 2fe2ca9
      - detailed routing, first pass
      - +11.2
      - 0
@@ -60,7 +60,7 @@ beside this file give the cause and the fix.
      - 8,224 (+11,806 macros)
      - `final_1.rst`
    * - eco-1
-     - cbbf644 / this row's commit
+     - cbbf644 / df9cacb
      - ECO round, GDS, full sign-off run
      - +14.1
      - 0

@@ -23,7 +23,7 @@ those figures are estimates.
 | APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | eco-1 |
 | Scan shift | 100 MHz | setup +455 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist | eco-1 |
 | Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 315.1 ps and 19.7 fF at worst | eco-1 |
-| Static IR drop | at most 2% per rail | 3.55% VDD, 4.26% VSS, at the hold queue's register file; 1.418% and 1.256% with the new grid on a copy of the same layout | eco-1, grid-1 |
+| Static IR drop | at most 2% per rail | 3.55% VDD, 4.26% VSS, at the hold queue's register file; 1.418% and 1.256% with the new grid (M9 straps still 1.6 um) on a copy of the same layout | eco-1, grid-1 |
 | Routing | no violation | 4 M4 spacing markers, no open or short | eco-1 |
 | Utilization | 56% | 55.6% at the floorplan, 58.6% in the final layout | place-1, eco-1 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | place-1 |
@@ -63,7 +63,8 @@ changes are:
 - A new power grid for the currents that sign-off uses (run grid-1): one-cut stacks to 0.16 um M7 links
   every 5.4 um per net, dense M7 straps over the register files, 0.1 um via arrays over the macros,
   and M9 straps 1.4 um wide on a 5.0 um pitch. The bump model is two 4 x 4 arrays with 144 points
-  per net. On a regridded copy of the eco-1 layout the drop was 1.418% on VDD and 1.256% on VSS.
+  per net. On a regridded copy of the eco-1 layout, with the M9 straps still 1.6 um wide, the drop was
+  1.418% on VDD and 1.256% on VSS.
 - The outer banks of each column stand 2.16 um off their neighbours, to clear the 4 M4 spacing markers
   of runs route-2 and eco-1.
 - Cells are padded by one site, global routing keeps more of M2 and M3 for pin access, and the flow's

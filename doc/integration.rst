@@ -40,6 +40,12 @@ The two clocks need no phase relation, and the crossings between them are
 synchronized inside the block. In scan shift both clocks run at 10 ns. Both
 clocks must run during a reset, because the resets act synchronously.
 
+The port budgets count from the mean arrival of each clock at the block's
+registers, so a top-level tree must balance the block's clock pin against that
+arrival. In the final layout of run eco-1, ``clk`` reaches the registers
+294.3 ps after the pin at SS on average (262.8 to 328.0 ps). The Liberty models
+carry the insertion delay of each corner.
+
 Resets
 ------
 

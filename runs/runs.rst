@@ -139,3 +139,13 @@ beside this file give the cause and the fix.
      - 24,837 after pass 0
      - 8,410 (+11,806 macros)
      - `route_3.rst`
+   * - route-x
+     - cbbf644 / 5f311e1 with one change each
+     - detailed routing, pass 0
+     -
+     -
+     -
+     - 0
+     - 19,596 to 24,403 after pass 0
+     -
+     - `route_x.rst`

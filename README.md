@@ -130,6 +130,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |
+| `make check-views` | holds the hand-off Liberty models to the block at each corner (`scripts/check_views.sh`) |
 | `scripts/handshake.sh [RTL]` | the bench with a checker of the register handshake bound into the RTL (`make handshake`) |
 
 Make `build/` a link to a folder under `/var/cache` before a long run. A stage reruns only when the

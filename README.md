@@ -11,8 +11,7 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 ## Targets and results
 
 The figures come from the frozen RTL (commit cbbf644) and the full run of the sign-off command on the
-routed, filled and streamed layout after its ECO round (run eco-1, whose flow is that of the commit
-that added `runs/eco_1.rst`), unless the table names another run. Timing through the SRAMs rests on
+routed, filled and streamed layout after its ECO round (run eco-1, flow of commit df9cacb), unless the table names another run. Timing through the SRAMs rests on
 their typical-only views with a 10% derate, and their power on their views and the assumed figures, so
 those figures are estimates.
 
@@ -31,7 +30,7 @@ those figures are estimates.
 | Cells | about 50,000 (limit 100,000) | 49,262 after synthesis, 57,869 counted by `make check-floorplan` in the final layout | eco-1 |
 | Power at TT on the workload | none given | 110.4 mW, 91.0 mW of it in the SRAMs, with the release side at its duty limit | power-1 |
 | Lookup latency, every bank | at most 8 cycles | 7 cycles | bench `+test=latency` |
-| Sustained lookup rate | at least 3.6 per cycle | 3.974 per cycle | bench `+test=workload` |
+| Sustained lookup rate | at least 3.6 per cycle | 3.973 per cycle, with the release side running beside the lookups | bench `+test=workload`, power-1 |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | eco-1 |
 
@@ -52,8 +51,8 @@ testbench (twelve runs, all passing), coverage and mutants, the constraints for 
 clock gates, clock trees and an ECO round on the routed database. On that layout the sign-off command
 passes 26 checks, among them slack (setup and hold in both modes at every corner), electrical, clocks,
 lvs and drc (run eco-1). The hand-off views in `views/` come from it. The locked port entries now give
-every port a budget, driver and load in both modes, and the SDC meets them (the sdc rows are gone
-from `signoff/pending`).
+every port a budget, driver and load in both modes, and the SDC meets them: the sdc check passed its 23 items on the eco-1 layout and
+in the early run on the new placement (run place-2), and the sdc rows are gone from `signoff/pending`.
 
 The design is not signed off. The committed flow now differs from the one that built eco-1 (commit
 df9cacb), and its rebuild has not been routed to the end yet (run route-3), so no layout of the current
@@ -83,7 +82,8 @@ Open (each stands in `signoff/pending` with its figure, from run eco-1):
   24,837 violations (route-2: 28,154), with fewer on M3 and more M6 spacing at the new grid's stacks.
   Route-3 was stopped by the out-of-memory killer in its second pass. Trials on its global route
   (run route-x) show that most violations of the first pass are M2 pin-access conflicts of the cells,
-  which the grid does not cause.
+  which the grid does not cause, and that neither less M2 capacity in global routing nor two sites
+  of padding changes their count by more than 10%. The cause of the long total is not removed.
 - The ECO round's router sweeps the whole die in its first passes (3 h 26 min in eco-1).
 - The hold buffers (5,096 after the tree) serve the scan shift paths and the SRAM inputs, so the cell
   count and utilization stay above the floorplan's (run place-2).

@@ -67,11 +67,11 @@ Measured results
      - 7 cycles (bound 8)
      - bench run ``+test=latency``
    * - Sustained lookup rate, uniform random addresses, no inserts
-     - 3.974 per cycle (target 3.6)
-     - bench run ``+test=workload``
+     - 3.973 per cycle (target 3.6)
+     - bench run ``+test=workload`` of run power-1
    * - Setup slack at SS with OCV after the clock tree, global route
-     - +11.2 ps
-     - run route-1
+     - +13.4 ps
+     - run route-3
    * - Queue head to the farthest bank's address pins, placed
      - +451 ps slack
      - run place-1

@@ -85,6 +85,8 @@ Open (each stands in `signoff/pending` with its figure, from run eco-1):
   which the grid does not cause, and that neither less M2 capacity in global routing nor two sites
   of padding changes their count by more than 10%. The cause of the long total is not removed.
 - The ECO round's router sweeps the whole die in its first passes (3 h 26 min in eco-1).
+- The one-site cell padding is set in the placement stages only. The clock-tree, repair and
+  global-route stages legalize their new cells, the hold buffers among them, without it.
 - The hold buffers (5,096 after the tree) serve the scan shift paths and the SRAM inputs, so the cell
   count and utilization stay above the floorplan's (run place-2).
 - The power grid joins the rails to the M8/M9 mesh through M7 links, which take 7.1% of the M7 area,

@@ -190,9 +190,11 @@ The Makefile builds these views from the final layout.
    * - SPEF
      - Parasitics of the final layout, one file per corner
    * - SDC
-     - Constraints of mode ``func``, as the flow wrote them. The mode
-       ``shift`` is constrained by ``constraints/avellino_rfa_shift.sdc``,
-       which reads ``at_mean_arrival`` from the installed sign-off command.
+     - Constraints of modes ``func`` and ``shift``, one file each, written
+       from the final layout with the mean clock arrival already added to
+       every port delay, so they need no other file. The sources in
+       ``constraints/`` compute that arrival with ``at_mean_arrival`` of the
+       installed sign-off command.
 
 The SRAM views of the kit are typical only, and the timing through the macros in
 the Liberty and SPEF-based timing is an estimate.

@@ -41,9 +41,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $final_dir/avellino_rfa_$corner.spef
 }
 
-# Write the hand-off SDC
-write_sdc -no_timestamp $final_dir/avellino_rfa.sdc
-
 # Report the routed design
 set reports $flow_build/reports
 file mkdir $reports

@@ -19,6 +19,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $final_dir/avellino_rfa_$corner.spef
 }
 
+# Write the mode's hand-off SDC
+# Written after the tree, so the port delays carry this layout's mean clock arrival as plain numbers.
+write_sdc -no_timestamp $final_dir/avellino_rfa_$mode.sdc
+
 # Report slack and clocks
 set reports $flow_build/reports
 file mkdir $reports

@@ -16,7 +16,7 @@ fail() {
 
 # Check the inputs
 echo "views: checking the models in $final"
-for file in avellino_rfa.v avellino_rfa.sdc avellino_rfa_slow.spef avellino_rfa_fast.spef \
+for file in avellino_rfa.v avellino_rfa_func.sdc avellino_rfa_slow.spef avellino_rfa_fast.spef \
         avellino_rfa_slow.lib avellino_rfa_fast.lib; do
     [ -s "$final/$file" ] || fail "missing $final/$file"
 done

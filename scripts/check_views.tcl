@@ -155,7 +155,7 @@ foreach command {set_driving_cell set_input_delay set_output_delay set_load} {
     rename $command ${command}_kept
     proc $command {args} {}
 }
-read_sdc $final_dir/avellino_rfa.sdc
+read_sdc $final_dir/avellino_rfa_func.sdc
 foreach command {set_driving_cell set_input_delay set_output_delay set_load} {
     rename $command ""
     rename ${command}_kept $command

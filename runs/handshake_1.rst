@@ -42,8 +42,9 @@ RTL folder with the checker, using Verilator 5.046 with the flags of the sign-of
 kit's clock gate model and ``-O1`` at four jobs. It then runs the twelve bench tests of
 ``design.json`` with seed 1, each with a 120 s time-out, and prints ``HANDSHAKE PASS`` only when every
 run prints ``BENCH PASS`` and the checker reported nothing. A missing tool, a build error, a time-out
-or a run without a verdict fails. The verdict is read from the log because a failing bench run ends
-with exit status 0.
+or a run without a verdict fails. At the time of this run a failing bench run ended with exit status
+0, so the verdict is read from the log. The bench now ends a failing run with status 1, which the
+script reports before it reads the log.
 
 The RTL is that of commit f454ec7 with the committed bench. The three faults were applied to copies
 of ``rtl/`` under ``build/`` and are not part of the repository:

@@ -285,7 +285,7 @@ module rfa_ref_model (
         errors++;
         $display("ERROR edge %0d (%0t): %s", edge_now, $realtime, message);
         $display("BENCH FAIL");
-        $finish;
+        $fatal(1);
     endfunction
 
     // Hash of the specification

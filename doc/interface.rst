@@ -809,7 +809,7 @@ follows.
 
    * - Access when the core reset arrives
      - Outcome
-   * - Starts at an edge from *P* + 2 to *F* + 1
+   * - Starts at an edge from *P* + 2 to *F*
      - ``apb_pslverr``, exactly 1 wait state, reads 0, no effect
    * - Started earlier, and the core has not performed it yet
      - ``apb_pslverr``, reads 0, no effect. The core never performs it after
@@ -821,8 +821,9 @@ follows.
        the reset.
    * - Response already seen by the slave
      - Completes normally
-   * - Starts at edge *F* + 2 or later
-     - Served normally
+   * - Starts at edge *F* + 1 or later
+     - Served normally. One that starts at *F* + 1 waits one more cycle
+       before its request is raised.
 
 If the slave sees the response and the reset at the same edge, the reset wins
 and the access completes with ``apb_pslverr``.

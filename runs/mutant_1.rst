@@ -56,8 +56,9 @@ Found on the way
   interface specification requires ``apb_pslverr`` with exactly one wait state is instead served
   normally with 4 wait states and no error (73 such transfers in the reset runs, on ``rtl/`` and on
   the mutant alike). The committed bench does not see it, because its model leaves every transfer
-  within 50 ns of a reset unchecked. The RTL is frozen, so this stays a listed difference between the
-  RTL and the specification.
+  within 50 ns of a reset unchecked. In the RTL the slave leaves IDLE for PENDING at that edge and
+  decides at the next one, by which time the reset is no longer seen, so the table of the interface
+  specification was one edge off. The table now ends the error window at edge *F*, as the RTL does.
 * Only ``+test=reset_apb`` checks the read data of SEED_HI. A planted fault that inverts its bit 0
   passes ``+test=workload``.
 * The bench already has twelve runs, the most that sign-off accepts, so a new test must join an

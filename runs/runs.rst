@@ -149,3 +149,13 @@ beside this file give the cause and the fix.
      - 19,596 to 24,403 after pass 0
      -
      - `route_x.rst`
+   * - mutant-1
+     - cbbf644 and mutant 109
+     - RTL simulation, ports only
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutant_1.rst`

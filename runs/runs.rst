@@ -159,3 +159,23 @@ beside this file give the cause and the fix.
      -
      -
      - `mutant_1.rst`
+   * - route-4
+     - cbbf644 / 5f311e1
+     - detailed routing, to 0 violations in 2 h 42 min
+     - +13.4 (global route)
+     - 0
+     - +5.6 (fast, global route)
+     - 0
+     - 0 after pass 6
+     - 8,410 (+11,806 macros)
+     - `route_4.rst`
+   * - final-2
+     - cbbf644 / 41886c3
+     - fill, GDS, sign-off without record, before the ECO round
+     - +13.1
+     - 0
+     - +0.7 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,244 (+11,806 macros)
+     - `final_2.rst`

@@ -35,9 +35,9 @@ figures, so those figures are estimates.
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | final-2 |
 
-<img src="runs/eco_1.png" width="320" alt="routed layout">
+<img src="runs/final_2.png" width="320" alt="routed layout">
 
-The picture is the final layout of run eco-1, the previous build of the same floorplan: the filter
+The picture is the final layout of run final-2 (`flow/image.tcl` on `build/flow/final`): the filter
 banks in a ring round the crossbar, the counting tables and hold queue at the west side of the centre.
 
 ## What is closed and what is open

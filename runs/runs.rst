@@ -179,3 +179,13 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,244 (+11,806 macros)
      - `final_2.rst`
+   * - cells-1
+     - cbbf644 / 41886c3, four masters left out of synthesis
+     - global route
+     - +10.4
+     - 0
+     - +9.6 (fast)
+     - 0
+     - not routed
+     - 8,512 (+11,806 macros)
+     - `cells_1.rst`

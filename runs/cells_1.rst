@@ -12,7 +12,7 @@ commit 41886c3 at four threads:
     make BUILD=build/trial_du DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
         AO221x*_ASAP7* OA33x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7*" stage-global-route
 
-Synthesis, placement, the tree and global route took about 45 minutes.
+Synthesis, placement, the tree and global route took about 33 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,8 @@ Synthesis, placement, the tree and global route took about 45 minutes.
     flow: global route: 65307 standard cells, 8512.5 um2, 11.7% SLVT
 
 Leaving the four masters out costs 3 ps of setup at global route and 1.3% of cell area, and keeps
-the global route free of overflow. The synthesis replaces them with smaller gates, so the cell count
-rises by 1,700.
+the global route free of overflow. Synthesis replaces them with smaller gates, so the cell count
+rises by 1,132 after synthesis and by 1,723 at global route, 406 of them hold buffers.
 
 Not run
 -------

@@ -1,4 +1,4 @@
-# avellino_rfa timing ECO on the routed database
+# avellino_rfa slew ECO on the routed database
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
@@ -16,77 +16,76 @@ set_parasitics
 foreach corner {slow fast} {
     read_spef -corner $corner $source_build/final/avellino_rfa_$corner.spef
 }
-set_flow_dont_use
 
 set reports $flow_build/reports
 file mkdir $reports
-file delete $reports/5_3_eco_summary.txt
-report_corner_summary "before ECO" $reports/5_3_eco_summary.txt
+report_corner_summary "before ECO" $reports/5_3_eco_before.txt
+report_check_types -max_slew -violators > $reports/5_3_eco_drv_before.rpt
 
+# Find the drivers of pins over their slew limit
+# Buffering them would need the detailed router, which sweeps the whole die for any change and
+# stopped with DRT-1231 on untouched nets in run eco-3, so only the driver's threshold voltage changes.
 set block [ord::get_db_block]
-
-# Take the fillers out first: remove_fillers leaves locked ones in place, and they would then fill the
-# rows that the new cells need (DPL-0036 on every new cell).
-remove_fillers
-
-# Record every instance and hold it in place
-# Only new and resized cells may move in the legalization below.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-
-# Repair on the extracted wires
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Legalize the changed cells and free the rest again
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-
-# Drop the wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+set drivers {}
+set channel [open $reports/5_3_eco_drv_before.rpt]
+while {[gets $channel line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line] || [string match "*max cap*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { error "eco: unparsed slew report line: $line" }
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
     }
 }
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires dropped"
+close $channel
+puts "eco: [dict size $drivers] drivers of pins over the slew limit"
 
-# Route the changed nets
-# The detailed router sweeps the whole die in its first passes even for a few changed nets, so it
-# runs only when the repair changed something.
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-if {[dict size $touched] > 0} {
-    set_thread_count $route_threads
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-        -droute_end_iter $route_iterations \
-        -verbose 1
+# Swap each driver to its SLVT twin
+# The twins share the cell outline and every pin shape, so the wiring stays as it is.
+set swapped 0
+dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
+        puts "eco: $name is [$master getName] already, left as it is"
+        continue
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+        puts "eco: $name has no SLVT twin of [$master getName], left as it is"
+        continue
+    }
+    if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+        error "eco: $twin_name differs in size from [$master getName]"
+    }
+    foreach term [$master getMTerms] {
+        set twin_term [$twin findMTerm [$term getName]]
+        if {$twin_term eq "NULL" || [[$twin_term getBBox] xMin] != [[$term getBBox] xMin]
+            || [[$twin_term getBBox] yMin] != [[$term getBBox] yMin]
+            || [[$twin_term getBBox] xMax] != [[$term getBBox] xMax]
+            || [[$twin_term getBBox] yMax] != [[$term getBBox] yMax]} {
+            error "eco: pin [$term getName] of $twin_name differs from [$master getName]"
+        }
+    }
+    puts "eco: $name [$master getName] to $twin_name"
+    replace_cell $cell [lindex [get_lib_cells */$twin_name] 0]
+    incr swapped
 }
+puts "eco: $swapped drivers swapped"
+
+# Report what is left
+report_corner_summary "after ECO" $reports/5_3_eco_after.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_drv_after.rpt
+set channel [open $reports/5_3_eco_drv_after.rpt]
+set left [regexp -all {\(VIOLATED\)} [read $channel]]
+close $channel
+puts "eco: $left pins over a limit after the swaps"
 if {![design_is_routed]} {
     error "eco: some nets are not routed"
 }
-
-# Fill again and join the new cells
-filler_placement $filler_masters
 check_placement -verbose
 global_connect
 

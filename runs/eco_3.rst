@@ -30,8 +30,8 @@ turned the clean layout into 1,255 violations, the second took about 55 min and 
     flow: 5_3_fill took 7448 s, log build/flow/eco/logs/5_3_fill.log
 
 The pin belongs to a scan flop whose net was not touched. A new attempt that also drops the wires of
-such nets would need the same two hours or more, so it was not made, and the script is kept outside
-the flow for a later attempt.
+such nets would need the same two hours or more, so it was not made. The script stays in the
+history as flow/eco.tcl of commit 41886c3.
 
 Threshold-voltage swap (the round now in the flow)
 --------------------------------------------------

@@ -91,12 +91,8 @@ views: stage-final
 ECO_BUILD = $(BUILD)/eco
 export ECO_SOURCE
 
-# The ECO's router is pinned at 8 threads, so that a sign-off run fits beside it.
-ECO_ROUTE_THREADS := 8
-
 eco: views
-	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_SOURCE=$(abspath $(BUILD)) \
-		ROUTE_THREADS=$(ECO_ROUTE_THREADS) eco-round
+	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_SOURCE=$(abspath $(BUILD)) eco-round
 
 eco-round:
 	$(call run_stage,5_3_fill,flow/eco.tcl,$(BACKEND_INPUTS) $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/final/avellino_rfa_slow.spef)

@@ -111,7 +111,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make image` | picture of the placed layout |
 | `make cts`, `make route`, `make final`, `make views` | clock tree, routing and fill, final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make route-repair` | reroutes the nets that the router's last report names (outside the chain) |
-| `make eco` | timing and slew ECO round on the routed database, into `build/flow/eco` with its own views |
+| `make eco` | slew ECO round on the routed database (SLVT twins for the drivers of slew misses, no rerouting), into `build/flow/eco` with its own views |
 | `make handoff` | copies the ECO round's abstract and two timing models into `views/` for integration |
 | `make image-final` | picture of the ECO round's layout |
 | `make power-sources` | the bump feed points for the sign-off IR drop |

@@ -68,13 +68,28 @@ Measured results
      - bench run ``+test=latency``
    * - Sustained lookup rate, uniform random addresses, no inserts
      - 3.973 per cycle (target 3.6)
-     - bench run ``+test=workload`` of run power-1
-   * - Setup slack at SS with OCV after the clock tree, global route
-     - +13.4 ps
-     - run route-3
-   * - Queue head to the farthest bank's address pins, placed
-     - +451 ps slack
+     - bench run ``+test=workload``, sign-off run final-2
+   * - Setup slack at SS with OCV, register to register and at the outputs
+     - +13.1 ps and +72.6 ps
+     - sign-off run final-2
+   * - Setup slack at TT and FF
+     - +157.2 ps and +225.9 ps
+     - sign-off run final-2
+   * - Hold slack at SS, TT and FF
+     - +13.2 ps, +8.7 ps and +0.7 ps
+     - sign-off run final-2
+   * - Static IR drop, VDD and VSS, from the bump sites of the integration notes
+     - 1.571% and 1.249% (limit 2%)
+     - sign-off run final-2
+   * - Utilization of the core
+     - 55.6% at the floorplan
      - run place-1
+   * - Standard cells and SLVT share at global route
+     - 63,584 cells, 11.7% SLVT
+     - run route-3
+   * - Power at TT on the workload run
+     - 110.6 mW
+     - sign-off run final-2
 
-The latency and rate are measured on the RTL, where the far banks cost no extra cycle. Timing after placement and at global route shows that the one spare register of the plan's
-eight-cycle bound was not needed.
+The latency and rate are measured on the RTL, where the far banks cost no extra cycle. Timing after
+routing shows that the one spare register of the plan's eight-cycle bound was not needed.

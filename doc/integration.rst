@@ -9,10 +9,9 @@ scan interface. What the ports and registers do is given in the interface
 specification.
 
 The block is not signed off yet. The README lists what is closed and what is
-open, and ``signoff/pending`` gives each open sign-off item with its figure.
-The views in ``views/`` come from run eco-1, whose power grid differs from the
-current flow's, so they must be rebuilt (``make handoff``) from the next final
-layout before you use them for sign-off at the top.
+open. The views in ``views/`` come from the ECO round of the rebuilt layout
+(run eco-3), which still has pins over the slew limit, so you must treat them
+as provisional.
 
 Clocks
 ------
@@ -42,8 +41,9 @@ clocks must run during a reset, because the resets act synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so a top-level tree must balance the block's clock pin against that
-arrival. In the final layout of run eco-1, ``clk`` reaches the registers
-294.3 ps after the pin at SS on average (262.8 to 328.0 ps). The Liberty models
+arrival. In the final layout of run final-2, ``clk`` reaches the registers
+291.2 ps after the pin at SS on average (264.9 to 334.5 ps), and ``pclk``
+156.6 ps (153.2 to 159.0 ps). The Liberty models
 carry the insertion delay of each corner.
 
 Resets
@@ -200,10 +200,11 @@ The SRAM views of the kit are typical only, and the timing through the macros in
 the Liberty and SPEF-based timing is an estimate.
 
 The Liberty models hold the block's timing without its 5% on-chip variation.
-``make check-views`` compares them with the block for 82 sampled ports at each
-corner (run views-1). Setup, hold and clock-to-output agree within 1 ps, and
-clock-to-output into 10 fF reads up to 7 ps later in the model. With the block's
-derates its setup and hold arcs are 8 to 38 ps worse than the models give, so
+``make check-views`` compares them with the block for 80 sampled ports at each
+corner (run views-2). Setup, hold and unloaded clock-to-output agree exactly,
+and clock-to-output into 10 fF reads up to 7.5 ps later in the model. With the
+block's derates its setup and hold arcs are 8 to 37 ps worse than the models
+give, so
 you must apply a derate of your own at the top or keep that much margin on
 paths into and out of the block. A derate set at the top reaches only the
 models' clock-to-output delays, not their setup and hold figures. The models
@@ -219,5 +220,5 @@ The block has 9 scan chains of SDFH flops. Chains 0 to 7 are clocked by
 and hold it low in functional mode. It also drives the test enable of each
 clock gate, which lets all flops shift. The flop output QN inverts the data at
 each stage, and a chain's output is the shifted pattern inverted when the chain
-has an odd length. The chain lengths are given by the scan insertion report of the
-final netlist.
+has an odd length. Chains 0 to 7 hold 992 flops each, except chain 3 with 993,
+and chain 8 holds 89 (``make check-floorplan`` on the final layout of run eco-3).

@@ -72,6 +72,27 @@ In a flow session with both corners and the extracted wires, setup stayed at +13
 worst slew fell from 357.3 ps to 352.4 ps, with 19 pins still over the limit on the six nets whose
 drivers were already SLVT. Those need a stronger driver or a buffer, and so a routed change.
 
+Sign-off run
+------------
+
+``signoff run signoff/avellino_rfa.toml --record -j 11`` on the round's layout, with the two slew
+items listed in ``signoff/pending``, took 25 minutes beside the project's own scripts:
+
+::
+
+    OPEN  electrical   11 of 13 items passed, 634 s
+            fail slew/func/SS: 19 pins over; worst _71930_/A 0.3524 ns (at most 0.32), _73281_/A 0.3519 ns (at most 0.32) [open: ...]
+            fail slew/shift/SS: 19 pins over; worst _71930_/A 0.3524 ns (at most 0.32), _73281_/A 0.3519 ns (at most 0.32) [open: ...]
+    PASS  slack        36 of 36 items passed, 642 s
+    PASS  routing      6 of 6 items passed, 1520 s
+    SIGNOFF OPEN avellino_rfa (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Static drop stayed at 1.571% on VDD and 1.249% on VSS, setup at SS at +13.1 ps and hold at FF at
++0.7 ps, as in final-2. Beside it, ``scripts/xcheck.sh`` (XCHECK PASS), ``scripts/check_views.sh``
+(VIEWS PASS, run views-2), ``scripts/scan_shift.sh`` (SCAN PASS, all nine chains) and
+``make check-floorplan`` (all passed, 58.7% placed utilization, 12.9% SLVT) passed on the same netlist
+and database.
+
 Not run
 -------
 

@@ -189,3 +189,23 @@ beside this file give the cause and the fix.
      - not routed
      - 8,512 (+11,806 macros)
      - `cells_1.rst`
+   * - eco-3
+     - cbbf644 / 1b9736f
+     - ECO round (SLVT swaps), GDS, views, full sign-off run
+     - +13.1
+     - 0
+     - +0.7 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes; 19 slew misses
+     - 8,244 (+11,806 macros)
+     - `eco_3.rst`
+   * - views-2
+     - cbbf644 / eco-3's views
+     - timing models against the block
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views_2.rst`

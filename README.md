@@ -10,35 +10,37 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 
 ## Targets and results
 
-The figures come from the frozen RTL (commit cbbf644) and the rebuilt layout of the current flow,
-routed to 0 violations (run route-4) and judged by the sign-off command before its ECO round (run
-final-2, flow of commit 41886c3), unless the table names another run. Timing through the SRAMs rests
-on their typical-only views with a 10% derate, and their power on their views and the assumed
-figures, so those figures are estimates.
+The figures come from the frozen RTL (commit cbbf644) and the full run of the sign-off command with
+`--record` on the rebuilt layout after its ECO round (run eco-3, flow of commit 1b9736f; later commits
+change documents and the Makefile's ECO call only), unless the table names another run. That run
+printed SIGNOFF OPEN: 28 checks passed and electrical is open. Timing through the SRAMs rests on their
+typical-only views with a 10% derate, and their power on their views and the assumed figures, so
+those figures are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +13.1 ps register to register, +72.6 ps at the outputs | final-2 |
-| Hold at SS, TT and FF | at least 0 | +13.2 ps at SS, +8.7 ps at TT, +0.7 ps at FF | final-2 |
-| APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | final-2 |
-| Scan shift | 100 MHz | setup +368 ps at SS in `shift`; a pattern shifts through all nine chains of eco-1's netlist | final-2, eco-1 |
-| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 37 pins over 320 ps at SS (worst 357.3 ps); 21.1 fF at worst | final-2 |
-| Static IR drop | at most 2% per rail | 1.571% VDD, 1.249% VSS | final-2 |
-| Routing | no violation | 0 violations, no open or short | final-2 |
-| Utilization | 56% | 55.6% at the floorplan | place-1 |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +13.1 ps register to register, +72.6 ps at the outputs | eco-3 |
+| Hold at SS, TT and FF | at least 0 | +13.2 ps at SS, +8.7 ps at TT, +0.7 ps at FF | eco-3 |
+| APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | eco-3 |
+| Scan shift | 100 MHz | setup +368 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist (SCAN PASS) | eco-3 |
+| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 19 pins over 320 ps at SS on six nets (worst 352.4 ps), open; 21.1 fF at worst | eco-3 |
+| Static IR drop | at most 2% per rail | 1.571% VDD, 1.249% VSS | eco-3 |
+| Routing | no violation | 0 violations, no open or short; drc, lvs and the GDS checks pass | eco-3 |
+| Utilization | 56% | 55.6% at the floorplan, 58.7% in the final layout | place-1, eco-3 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | place-1 |
-| SLVT share | at most 28% of cells | 11.7% at global route | route-3 |
-| Cells | about 50,000 (limit 100,000) | 49,262 after synthesis, 63,584 at global route, 44,373 counted by sign-off (buffers and ties aside) | route-3, final-2 |
-| Power at TT on the workload | none given | 110.6 mW, with the release side at its duty limit | final-2 |
+| SLVT share | at most 28% of cells | 12.9% of 57,950 cells in the final layout (`make check-floorplan`) | eco-3 |
+| Cells | about 50,000 (limit 100,000) | 49,262 after synthesis, 63,584 at global route, 44,373 counted by sign-off (buffers and ties aside) | route-3, eco-3 |
+| Power at TT on the workload | none given | 110.6 mW, with the release side at its duty limit | eco-3 |
 | Lookup latency, every bank | at most 8 cycles | 7 cycles | bench `+test=latency` |
-| Sustained lookup rate | at least 3.6 per cycle | 3.973 per cycle, with the release side running beside the lookups | bench `+test=workload`, final-2 |
+| Sustained lookup rate | at least 3.6 per cycle | 3.973 per cycle, with the release side running beside the lookups | bench `+test=workload`, eco-3 |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | final-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | eco-3 |
 
 <img src="runs/final_2.png" width="320" alt="routed layout">
 
-The picture is the final layout of run final-2 (`flow/image.tcl` on `build/flow/final`): the filter
-banks in a ring round the crossbar, the counting tables and hold queue at the west side of the centre.
+The picture is the final layout of run final-2 (`flow/image.tcl` on `build/flow/final`), which the
+ECO round of eco-3 changes only in the threshold voltage of seven cells: the filter banks in a ring
+round the crossbar, the counting tables and hold queue at the west side of the centre.
 
 ## What is closed and what is open
 
@@ -50,25 +52,34 @@ Closed: the specification and reference model, two Murphi models, the full-size 
 testbench (twelve runs, all passing), coverage and mutants, the constraints for the modes `func` and
 `shift`, and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains,
 clock gates, clock trees and an ECO round on the routed database. The rebuild with the new power grid
-routed to 0 violations in 2 h 42 min (run route-4), and on its final layout the sign-off command passed
-26 checks, ir and routing among them, with only electrical failing (run final-2). `signoff/pending` is
-empty.
+routed to 0 violations in 2 h 42 min (run route-4). On its final layout after the ECO round the
+sign-off command passed 28 checks, ir (1.571% and 1.249%), routing, drc, lvs and slack in both modes
+among them (run eco-3). The project's own scripts passed on the same netlist and database
+(`scripts/xcheck.sh`, `scripts/scan_shift.sh` through all nine chains, `make check-floorplan` and
+`make check-views`, run views-2), and `scripts/handshake.sh` passed on the RTL with the current bench.
+The hand-off views in `views/` come from eco-3. No release has been made, since the block is not
+signed off.
 
 The design is not signed off. Open:
 
-- electrical: 37 pins over the 320 ps slew limit at SS on 14 nets in final-2. The ECO round repairs
-  them on the routed database, and its layout has not been judged yet.
-- Hold at FF is +0.7 ps in final-2, with no margin. The ECO round repairs to a 5 ps margin.
-- The hand-off views in `views/` still come from run eco-1. They are replaced by `make handoff` from
-  the ECO round of the rebuilt layout.
-- Detailed routing takes 2 h 42 min, against about 90 minutes wanted, so `make signoff` from a clean
-  clone takes about six hours and has not been run. Most markers of the first passes lie inside
-  AO221x1, OA33x2 and AO32x1 cells, whose five or six neighbouring input pins need alternating M2
-  tracks (run route-4). Keeping these masters out of synthesis is the next step and has not been
-  routed.
-- The ECO round's router sweeps the whole die in its first three passes (about 45 minutes each at
-  eight threads), however few nets it changed. A way to route only the changed nets was tried and not
-  adopted (run eco-2).
+- electrical (in `signoff/pending`): 19 pins over the 320 ps slew limit at SS, worst 352.4 ps, on six
+  nets of nine or ten loads whose drivers are already SLVT (run eco-3). The ECO round swaps the
+  drivers of slew misses to SLVT, which fixed 18 of final-2's 37 pins without rerouting. A buffer or
+  a stronger driver needs a routed ECO: the repair-and-reroute round swept the whole die for two
+  hours and stopped with DRT-1231 on an untouched scan flop (run eco-3). Repair before routing with
+  a slew margin, so that extraction does not push these nets over, has not been tried.
+- Hold at FF is +0.7 ps, with no margin, since the ECO round no longer inserts hold buffers.
+- `make signoff` from a clean clone has not been run. From the stage times of runs cells-1, route-4
+  and eco-3, its rebuild would take about 4 h 15 min at the pinned thread counts (33 minutes to
+  global route, 2 h 42 min of detailed routing, then fill, views and the ECO round), and the sign-off
+  run took 25 minutes at eleven cores. This is an estimate, not a measured run.
+- Detailed routing takes 2 h 42 min, against about 90 minutes wanted. Most markers of the first
+  passes lie inside AO221x1, OA33x2 and AO32x1 cells, whose five or six neighbouring input pins need
+  alternating M2 tracks (run route-4). Without these masters the rebuild keeps timing at global route
+  (setup +10.4 ps, hold +9.6 ps, run cells-1); its detailed route has not been run.
+- The ECO round's settings `eco_setup_margin` and `eco_hold_margin` in `flow/backend_settings.tcl`
+  are no longer read. They stay because that file is an input of every back-end stage, and editing it
+  would rerun the clock tree and the router.
 - The one-site cell padding is set in the placement stages only. The clock-tree, repair and
   global-route stages legalize their new cells, the hold buffers among them, without it.
 - The hold buffers (5,096 after the tree) serve the scan shift paths and the SRAM inputs, so the cell

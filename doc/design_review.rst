@@ -215,7 +215,7 @@ specification.
        by side for more than 1.8 um.
      - critical
      - M9 straps are 1.4 um wide, which leaves 1.1 um.
-     - Sign-off ``drc`` and ``grid`` on the rebuilt layout, not yet run
+     - Sign-off ``drc`` and ``grid`` of run eco-3 (both pass)
    * - G2
      - The requirements give signals M1 to M7 and power M8 and M9, and the
        grid keeps power on M7 (the links over the core, 5.9% of the M7
@@ -232,14 +232,14 @@ specification.
      - The limit of this level is the locked 2%, judged from the stated bump
        array. The integration notes state the array that the block expects
        and that a different feed shares the 2% between the levels.
-     - Sign-off ``ir`` on the rebuilt layout, not yet run
+     - Sign-off ``ir`` of run eco-3 (VDD 1.571%, VSS 1.249%)
    * - G4
      - The middle banks of each column still meet data edge to data edge,
        with each ``rd_out[0]`` 0.038 um from the other bank's M4 obstruction.
      - major
      - None. The markers of runs route-2 and eco-1 were all at the outer
        junctions, and none at the middle ones.
-     - Sign-off ``routing`` on the rebuilt layout, not yet run
+     - Sign-off ``routing`` of run eco-3 (0 violations)
    * - G5
      - A one-cut stack at every rail crossing of a link blocks M4 and M6
        tracks near each rail, so about a third of the M4 and almost half of
@@ -253,7 +253,7 @@ specification.
        its net's link, not about 3 um.
      - minor
      - None. The drop there is judged by sign-off.
-     - Sign-off ``ir`` on the rebuilt layout, not yet run
+     - Sign-off ``ir`` of run eco-3 (VDD 1.571%, VSS 1.249%)
    * - G7
      - A 0.16 um link blocks five or six M7 tracks with the wide-metal
        spacing, so the grid blocks about 14% of the M7 tracks, not 10.8%.
@@ -272,9 +272,9 @@ specification.
      - minor
      - Sign-off judges the drop at the typical corner (0.7 V, 14 mV for 2%),
        with the cells' current from the workload run.
-     - Sign-off ``ir`` on the rebuilt layout, not yet run
+     - Sign-off ``ir`` of run eco-3 (VDD 1.571%, VSS 1.249%)
    * - G10
      - The kit's via rules may not generate 0.1 um arrays for V4 and V5.
      - minor
      - None. pdngen builds the arrays, and the deck judges them.
-     - Sign-off ``drc`` on the rebuilt layout, not yet run
+     - Sign-off ``drc`` of run eco-3 (passes)

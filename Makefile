@@ -13,8 +13,14 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD   := openroad -no_init -exit -threads $(THREADS)
 
 # The platform sets DONT_USE_CELLS after the design's own file, so the list must come from here.
-# DFFHQx4 is the only flop with a Q output and no scan twin.
-DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 is the only flop with a Q output and no scan twin. AO221, OA33, AO32 and AO33 put five or
+# six input pins 54 nm apart on M1, and the first detailed-routing passes of run route-4 found 76 to
+# 100% of their M2 markers inside such cells; without them the global route of run cells-1 kept
+# +10.4 ps of setup for 1.3% more cell area.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+              AO221x*_ASAP7* OA33x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7*
+# The OpenROAD stages read the same list
+export FLOW_DONT_USE := $(DONT_USE)
 
 ORFS_ARGS  := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
               FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \

@@ -15,6 +15,21 @@ set setup_margin 10
 set hold_margin 10
 set utilization_ceiling_percent [expr {round(100 * $utilization_ceiling)}]
 
+# Hold margin of the repair on the global route
+# Short paths read faster on the extracted wires than on the global-route estimate: the hold check at
+# u_filter.u_banks.gen_bank[4].u_ctrl.u_sram.u_ram/we_in had +11.9 ps at FF on route-3's global route
+# and +0.7 ps on the extracted layout of run final-2. A 15 ps margin keeps a few ps after extraction.
+# In run repair-1, on the global route of run cells-1, it added 1,493 hold buffers (2.3% of the
+# cells) and cost no setup.
+set route_hold_margin 15
+
+# Electrical repair
+# The extracted layout of run final-2 had 37 pins over the 320 ps slew limit at SS (worst 357 ps),
+# where route-3's global-route estimate had two, so repair aims 20% below the slew limit and 10%
+# below the capacitance limit. In run repair-1 that took 117 buffers in 58 nets.
+set slew_margin 20
+set cap_margin 10
+
 # Global routing
 # M2 and M3 keep more of their tracks for pin access, where route-2's first detailed pass left
 # three quarters of its violations (end-of-line keep-outs and shorts).
@@ -33,7 +48,3 @@ foreach vt $vt_flavours {
     set tag [string map {VT ""} $vt]
     lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-
-# ECO
-set eco_setup_margin 0
-set eco_hold_margin 5

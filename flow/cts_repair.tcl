@@ -13,7 +13,7 @@ file mkdir $reports
 report_corner_summary "before repair" $reports/4_2_before_repair.txt
 
 # Repair slew, capacitance and fanout
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup at both corners
 estimate_parasitics -placement

@@ -25,7 +25,6 @@ report_check_types -max_slew -violators > $reports/5_3_eco_drv_before.rpt
 # Find the drivers of pins over their slew limit
 # Buffering them would need the detailed router, which sweeps the whole die for any change and
 # stopped with DRT-1231 on untouched nets in run eco-3, so only the driver's threshold voltage changes.
-set block [ord::get_db_block]
 set drivers {}
 set channel [open $reports/5_3_eco_drv_before.rpt]
 while {[gets $channel line] >= 0} {

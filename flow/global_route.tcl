@@ -22,7 +22,7 @@ global_route -congestion_iterations $congestion_iterations \
 
 # Repair slew and capacitance on the routed wires
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
@@ -31,7 +31,11 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $utilization_ceiling_percent
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_utilization $utilization_ceiling_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $utilization_ceiling_percent
+
+# Repair slew again, since route-3's global route had two pins over the limit after the hold buffers
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

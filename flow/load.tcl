@@ -65,8 +65,12 @@ proc save_stage {name} {
 }
 
 proc set_flow_dont_use {} {
-    # Keep the platform's exclusions, and leave scan flops and clock gates to the scripts
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+    # The Makefile's list: the platform's exclusions, the scan flops and clock gates that the scripts
+    # place, and the cells that crowd M2 pin access
+    if {![info exists ::env(FLOW_DONT_USE)] || $::env(FLOW_DONT_USE) eq ""} {
+        error "flow: FLOW_DONT_USE is not set; run the stage through make"
+    }
+    set_dont_use $::env(FLOW_DONT_USE)
 }
 
 proc report_cell_usage {tag} {

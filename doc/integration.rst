@@ -79,6 +79,11 @@ A core reset of a running port must follow this order:
    ``apb_pslverr`` and have no effect.
 #. Release ``rst_n`` and wait for ``fn_online``. Taps and acknowledgments are
    counted from the first edge at which it is high.
+#. Expect no completion for fence commands that were outstanding at the reset,
+   and no invalidation for lookups in flight: commands, lookups and notices
+   that were accepted before the reset and had not completed are discarded.
+   The fence command source drops their tags, and the L2 slice must not wait
+   for those invalidations.
 #. Read STATUS until the read completes without ``apb_pslverr`` and shows
    bit 0 (online) set, because the APB side learns of the end of the core
    reset a few ``pclk`` cycles late. Then write the seed and CTRL (FILTER_EN,
@@ -94,11 +99,17 @@ Integration rules
 -----------------
 
 The block does not check the rules listed in the interface specification,
-section Integration rules. In short, the write tap and the acknowledgment input
-each need at least one idle cycle in every 16, acknowledgments of one context
-and scope must arrive in issue order, the link layer must acknowledge a remote
-write only after its notice has been accepted on ``ln_notice``, and a core
-reset follows the order above. The tap and the acknowledgment have no ready,
+section Integration rules. In short:
+
+* the write tap and the acknowledgment input each need at least one idle cycle
+  in every 16;
+* neither a tap nor an acknowledgment is driven while ``fn_online`` is low;
+* acknowledgments of one context and scope must arrive in issue order;
+* the link layer must acknowledge a remote write only after its notice has been
+  accepted on ``ln_notice``;
+* a core reset follows the order above.
+
+ The tap and the acknowledgment have no ready,
 so the block can never hold them back. The link layer meets the duty rule by
 coalescing acknowledgments through the 4-bit count field.
 
@@ -146,7 +157,10 @@ shift. Every pin, ``clk``, ``pclk``, ``rst_n`` and ``presetn`` included, is
 driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. No output
 depends combinationally on an input. The pins are on M5 on the north and south
 edges and on M6 on the east and west edges. Signals use M1 to M7, M8 and
-M9 carry the power mesh, and M7 also carries the link straps from the rails to the mesh.
+M9 carry the power mesh, and M7 also carries the link straps from the rails to
+the mesh and the straps over the register files. Power on M7 misses the
+specification's layer target (power on M8 and M9 only); the README lists it
+as open.
 
 Power
 -----
@@ -155,10 +169,13 @@ The block expects to be fed from micro-bumps placed directly over its M9
 straps, in two square arrays of 16 um pads on a 50 um pitch, one for VDD and
 one for VSS. The VSS array is offset from the VDD array by 25 um in x and in y,
 so each net has 16 sites over the block. Counted from the lower-left corner of
-the die, the first VDD site is at (6.325, 6.460) um and the first VSS site at
-(31.325, 31.460) um, and ``make power-sources`` writes the full list to
-``build/flow/bump_sites.txt``. The M9 straps are on a 5 um pitch, so every pad
-lies over three straps of its own net.
+the block's outline, the VDD sites are at (6.325 + 50i, 6.460 + 50j) um and the
+VSS sites at (31.325 + 50i, 31.460 + 50j) um, for i and j from 0 to 3, and
+``make power-sources`` writes the full list to ``build/flow/bump_sites.txt``.
+Place the block so that the die's bump grid falls on these sites. The pads of
+the first VDD row and column and of the last VSS row and column reach 1.7 um
+past the outline. The M9 straps are on a 5 um pitch, so every pad lies over
+three straps of its own net.
 
 The static IR drop limit of the block is 2% per rail, measured from these
 sites. If you feed the block through a different bump map or a grid of your
@@ -168,7 +185,10 @@ levels.
 Views
 -----
 
-The Makefile builds these views from the final layout.
+``make eco`` builds these views from the final layout of the ECO round into
+``build/flow/eco/final/``. ``make handoff`` copies the LEF and the two
+Liberty models into ``views/``, where they are committed; the sign-off command
+holds the committed copies equal to the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -184,11 +204,12 @@ The Makefile builds these views from the final layout.
        the power pins on M9. Nothing of yours can be routed over the block.
    * - Liberty
      - Timing model of the ports, one file per corner (SS and FF), written
-       from an SDC without the clock port's driving cell
+       from the functional SDC without its port driving cells
    * - Netlist
      - Final Verilog netlist with scan inserted
    * - SPEF
-     - Parasitics of the final layout, one file per corner
+     - Parasitics of the final layout, one file per corner. The kit has one
+       extraction rule set, so the two files carry the same wires.
    * - SDC
      - Constraints of modes ``func`` and ``shift``, one file each, written
        from the final layout with the mean clock arrival already added to
@@ -196,8 +217,12 @@ The Makefile builds these views from the final layout.
        ``constraints/`` compute that arrival with ``at_mean_arrival`` of the
        installed sign-off command.
 
-The SRAM views of the kit are typical only, and the timing through the macros in
-the Liberty and SPEF-based timing is an estimate.
+The SRAM views of the kit are typical only, with a 10% derate on them in the
+slow and fast corners of sign-off. These figures therefore rest on them and are
+estimates: setup on the paths through the macros (the hit test and the far
+banks), hold at the SRAM input pins (where the worst hold at FF sits), the
+macros' share of the power, and the static IR drop, which uses the macros'
+Liberty power and the per-macro figures that the specification states.
 
 The Liberty models hold the block's timing without its 5% on-chip variation.
 ``make check-views`` compares them with the block for 80 sampled ports at each
@@ -218,7 +243,10 @@ The block has 9 scan chains of SDFH flops. Chains 0 to 7 are clocked by
 ``clk`` and chain 8 by ``pclk``, and each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. Drive ``scan_en`` high to shift, at 100 MHz on both clocks,
 and hold it low in functional mode. It also drives the test enable of each
-clock gate, which lets all flops shift. The flop output QN inverts the data at
+clock gate, which lets all flops shift. Hold ``rst_n`` and ``presetn`` high
+while you shift. The reset synchronizers are scan flops too, so apply both
+resets (at least 44.5 ns, with both clocks running) after a scan session and
+before functional use. The flop output QN inverts the data at
 each stage, and a chain's output is the shifted pattern inverted when the chain
 has an odd length. Chains 0 to 7 hold 992 flops each, except chain 3 with 993,
 and chain 8 holds 89 (``make check-floorplan`` on the final layout of run eco-3).

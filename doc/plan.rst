@@ -747,7 +747,8 @@ Protocol models
 
 The release and epoch protocol is model-checked with rumur. ``make model``
 runs both models with 4 threads and a limit of 300 s each, and fails on an
-error or a time-out.
+error or a time-out. Run model-1 reproduced the state counts below in 128 s
+and 186 s.
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +802,8 @@ late-tap counter each.
 
 Each case below is a copy of a model with one rule removed or changed. Where
 the checker found a failure its message is given, and each case is carried by
-a testbench run.
+a testbench run. The copies were not kept in the repository, and run model-1
+did not repeat them.
 
 .. list-table::
    :header-rows: 1

@@ -219,3 +219,13 @@ beside this file give the cause and the fix.
      - not routed
      - 8,639 (+11,806 macros)
      - `repair_1.rst`
+   * - model-1
+     - cbbf644 (models of the repository)
+     - both Murphi models, no error found (6,940,286 and 3,996,206 states)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `model_1.rst`

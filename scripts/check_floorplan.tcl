@@ -258,9 +258,12 @@ foreach name {VDD VSS} {
     }
 }
 # M7 carries the straps that join the rails to the M8 and M9 mesh, since an M8 strap over the
-# parallel rails would cut off the rails of the other net beneath it.
+# parallel rails would cut off the rails of the other net beneath it. That misses the
+# specification's layer target (power on M8 and M9 only), so M7 is accepted here as a waiver that
+# the README lists as open (review row G2), and the item says so.
 set stray [lsearch -all -inline -not -regexp [dict keys $strap_layers] {^(M1|M2|M7|M8|M9)$}]
-verdict [expr {[llength $stray] == 0}] strap_layers "straps on [dict keys $strap_layers]"
+set waiver [expr {[dict exists $strap_layers M7] ? "; M7 power waived, misses the layer target" : ""}]
+verdict [expr {[llength $stray] == 0}] strap_layers "straps on [dict keys $strap_layers]$waiver"
 foreach layer [concat M7 $power_layers] {
     verdict [dict exists $strap_layers $layer] mesh/$layer [expr {[dict exists $strap_layers $layer] ? "[dict get $strap_layers $layer] straps" : "no straps"}]
 }

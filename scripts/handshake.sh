@@ -3,7 +3,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
+kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
 
 fail() {
     echo "HANDSHAKE FAIL: $*"

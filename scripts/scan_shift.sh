@@ -4,7 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 build=build/scan
-kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
+kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
 mkdir -p $build
 
 fail() {

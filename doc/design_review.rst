@@ -9,7 +9,11 @@ was run. F1 to F3 are findings of the protocol models that changed the
 specification, F4 is a case that the testbench found in the first RTL of
 the epoch control, and F5 is a change to the power grid that the first grid
 run called for. G1 to G10 come from the review of the redesigned power grid
-and the gap between stacked banks, read against the requirements alone. Each fix is part of the design plan and the interface
+and the gap between stacked banks, read against the requirements alone. H1 to
+H3 come from a review of two later changes to the release side (the check over
+two cycles, and the slot fields in flops with 16 bits of the hold-queue word in
+use), read against the requirements and the changed plan alone; it worked 21
+cases without a fault besides these. Each fix is part of the design plan and the interface
 specification.
 
 .. list-table::
@@ -278,3 +282,37 @@ specification.
      - minor
      - None. pdngen builds the arrays, and the deck judges them.
      - Sign-off ``drc`` of run eco-3 (passes)
+   * - H1
+     - With the check over two cycles, a slot under check must be neither held
+       nor free until its result. Without that rule the scanner takes the
+       same held slot again one cycle later, the first check passes and frees
+       the slot, the second marks it done, and the next release to take the
+       slot completes without a check of its own. The counting model has no
+       scanner and a single-cycle check, and no case removes the rule.
+     - major
+     - The RTL clears a slot's held flag when the scanner takes it and sets
+       it again only when the compare fails (``rfa_release_ctrl``). The model
+       was not extended.
+     - Open. No model case and no testbench run aims at it; the reference
+       model's early-completion check runs in every bench run.
+   * - H2
+     - After 32,769 taps of one context and scope with none acknowledged, a
+       release has (A - S) mod 2\ :sup:`16` = 32,767 and passes at its first
+       check, with every write unacknowledged.
+     - minor
+     - Integration rule: at most 32,767 writes of one context and scope are
+       unacknowledged at any time (interface specification, Integration
+       rules, and the integration notes).
+     - The rule cannot be checked inside the block. The bench keeps far fewer
+       writes outstanding.
+   * - H3
+     - The state list of a slot names only "waiting for the issue read". If
+       that state cleared at the issue read, a first check could read the
+       hold queue before the snapshot write and compare the previous
+       occupant's snapshot, completing early.
+     - minor
+     - The plan's pipeline table puts the first check two edges after the
+       snapshot write; the text now says that a first check reads the hold
+       queue only after its slot's snapshot is written.
+     - No run aims at it; the reference model's early-completion check runs
+       in every bench run.

@@ -105,6 +105,8 @@ section Integration rules. In short:
   in every 16;
 * neither a tap nor an acknowledgment is driven while ``fn_online`` is low;
 * acknowledgments of one context and scope must arrive in issue order;
+* at most 32,767 writes of one context and scope may be unacknowledged at any
+  time;
 * the link layer must acknowledge a remote write only after its notice has been
   accepted on ``ln_notice``;
 * a core reset follows the order above.

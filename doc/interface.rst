@@ -923,6 +923,8 @@ write.
 * Taps and acknowledgments each leave at least one idle cycle in every 16
   consecutive cycles. Acknowledgments can be coalesced through their count.
 * Neither a tap nor an acknowledgment is driven while ``fn_online`` is low.
+* At most 32,767 writes of one context and scope are unacknowledged at any
+  time. Beyond that the wrapped compare of a release can pass early.
 * The acknowledgments of one context and scope are reported in issue order.
   The link layer counts an acknowledgment only once all earlier writes of that
   context and scope have been acknowledged.

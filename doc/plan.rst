@@ -91,7 +91,8 @@ are kept in flops, because the late-tap counters compare the context and scope
 of all waiting releases in each cycle. The snapshot is written into the hold
 queue, one ``fakeregfile_32x46``, at the slot's address.
 
-Issue reads and first checks follow acceptance order. The first check of a
+Issue reads and first checks follow acceptance order, and a first check reads
+the hold queue only after its slot's snapshot has been written. The first check of a
 release reads the ack table and the hold queue together, and if the ack count
 has reached the snapshot the release completes at once. Otherwise the slot is
 held, and a scanner takes the held slots in turn by slot number and checks

@@ -61,7 +61,7 @@ Detailed routing started from that global route at eight threads. Its first pass
 
    [INFO DRT-0199]   Number of violations = 28154.
 
-and the second pass was running when the session stopped, so this run has no routed database, GDS or
+and the run was stopped in its second pass, so this run has no routed database, GDS or
 sign-off run. Where the violations cluster was not read.
 
 Open points

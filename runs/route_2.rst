@@ -4,8 +4,8 @@ route-2: detailed routing of the M8/M9-mesh global route
 This run took the global route of run route-1 into detailed routing again, in a folder of its own, at
 eleven threads with the flow of commit aff3ebf (commit da9c8d8 then pinned that thread count). The
 RTL is the frozen one (commit cbbf644). The router ran all 64 passes in 4 h 47 min and left 4
-violations. That left too little of the session for fill, the final views, the GDS and a full sign-off
-run, so none of those exist yet; what was judged instead is listed below.
+violations. Fill, the final views, the GDS and a full sign-off run were not made on it; what was
+judged instead is listed below.
 
 Input
 -----
@@ -76,11 +76,11 @@ not at the router; it was not changed.
 What the run changed in the flow
 --------------------------------
 
-A repair stage, ``flow/route_repair.tcl``, now follows the route stage: it reads the nets that the
+A repair stage, ``flow/route_repair.tcl``, run by hand with ``make route-repair``, reads the nets that the
 router's report names, drops their wires and routes only those again, for at most 20 passes. Its
 report reader was seen to read net and instance-pin sources from a test report written for it, and to
 fail on a report that names no net. On the routed database it read the 4 violations as 4 signal nets
-and started to route them again; it had not ended when the session landed. For a while the route
+and started to route them again; it had not ended when this record was written. For a while the route
 stage was cut to eight passes, since the ninth had not ended after an hour; when it ended (78
 minutes, 6 violations) and the later passes took seconds each, the route stage went back to 64
 passes.

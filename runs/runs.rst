@@ -210,7 +210,7 @@ beside this file give the cause and the fix.
      -
      - `views_2.rst`
    * - repair-1
-     - cbbf644 / 41886c3 with cells-1's cell list; repair margins tried in a session that wrote nothing
+     - cbbf644 / 41886c3 with cells-1's cell list; repair margins tried without writing a database
      - global route (trial of slew margin 20%, capacitance margin 10%, hold margin 15 ps)
      - +10.4
      - 0

@@ -1,8 +1,9 @@
 # avellino_rfa layout picture
-# IMAGE_DB, IMAGE_PNG and IMAGE_WIDTH pick another database, picture and width than the placed one's.
 
 source flow/settings.tcl
 source flow/load.tcl
+
+# Picture the placed database unless IMAGE_DB, IMAGE_PNG or IMAGE_WIDTH say otherwise
 set image_db [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "$flow_build/3_place.odb"}]
 set image_png [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "$flow_build/avellino_rfa_placed.png"}]
 read_db $image_db

@@ -77,7 +77,7 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
     note [path_row [lindex $row 1]]
 }
 
-# Report the paths that the plan names as critical
+# Report the critical paths
 set banks [get_cells -hier -filter "ref_name == fakeram_256x64" *]
 set tables [get_cells -hier -filter "ref_name == fakeregfile_64x64" *]
 set queues [get_cells -hier -filter "ref_name == fakeregfile_32x46" *]

@@ -1,5 +1,4 @@
 # avellino_rfa detailed routing repair
-# Reroutes the nets that the remaining violations of 5_2_route name, on the routed database.
 
 source flow/settings.tcl
 source flow/backend_settings.tcl

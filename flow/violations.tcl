@@ -1,3 +1,5 @@
+# avellino_rfa router report reader
+
 # Read the signal nets that a detailed-router violation report names
 # Each violation lists its sources after "srcs:". A source is a net or an instance pin, with or
 # without a kind before a colon, and its name may carry escapes that the database does not.

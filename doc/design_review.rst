@@ -219,7 +219,7 @@ specification.
        by side for more than 1.8 um.
      - critical
      - M9 straps are 1.4 um wide, which leaves 1.1 um.
-     - Sign-off ``drc`` and ``grid`` of run eco-3 (both pass)
+     - Sign-off ``drc`` and ``grid`` of run record-1 (both pass)
    * - G2
      - The requirements give signals M1 to M7 and power M8 and M9, and the
        grid keeps power on M7 (the links over the core, 5.9% of the M7
@@ -236,14 +236,14 @@ specification.
      - The limit of this level is the locked 2%, judged from the stated bump
        array. The integration notes state the array that the block expects
        and that a different feed shares the 2% between the levels.
-     - Sign-off ``ir`` of run eco-3 (VDD 1.571%, VSS 1.249%)
+     - Sign-off ``ir`` of run record-1 (VDD 1.449%, VSS 1.219%)
    * - G4
      - The middle banks of each column still meet data edge to data edge,
        with each ``rd_out[0]`` 0.038 um from the other bank's M4 obstruction.
      - major
      - None. The markers of runs route-2 and eco-1 were all at the outer
        junctions, and none at the middle ones.
-     - Sign-off ``routing`` of run eco-3 (0 violations)
+     - Sign-off ``routing`` of run record-1 (0 violations)
    * - G5
      - A one-cut stack at every rail crossing of a link blocks M4 and M6
        tracks near each rail, so about a third of the M4 and almost half of
@@ -257,7 +257,7 @@ specification.
        its net's link, not about 3 um.
      - minor
      - None. The drop there is judged by sign-off.
-     - Sign-off ``ir`` of run eco-3 (VDD 1.571%, VSS 1.249%)
+     - Sign-off ``ir`` of run record-1 (VDD 1.449%, VSS 1.219%)
    * - G7
      - A 0.16 um link blocks five or six M7 tracks with the wide-metal
        spacing, so the grid blocks about 14% of the M7 tracks, not 10.8%.
@@ -270,18 +270,18 @@ specification.
      - minor
      - None. Their rows continue into the 16 um channel beside the column,
        so every row gets a tap within 30 um.
-     - Sign-off ``placement`` and ``make check-floorplan``
+     - Sign-off ``placement`` of run record-1 and ``make check-floorplan`` of run clean-1
    * - G9
      - The IR budget gave no supply, corner or standard-cell current.
      - minor
      - Sign-off judges the drop at the typical corner (0.7 V, 14 mV for 2%),
        with the cells' current from the workload run.
-     - Sign-off ``ir`` of run eco-3 (VDD 1.571%, VSS 1.249%)
+     - Sign-off ``ir`` of run record-1 (VDD 1.449%, VSS 1.219%)
    * - G10
      - The kit's via rules may not generate 0.1 um arrays for V4 and V5.
      - minor
      - None. pdngen builds the arrays, and the deck judges them.
-     - Sign-off ``drc`` of run eco-3 (passes)
+     - Sign-off ``drc`` of run record-1 (passes)
    * - H1
      - With the check over two cycles, a slot under check must be neither held
        nor free until its result. Without that rule the scanner takes the

@@ -12,7 +12,7 @@ Outline
 The core is 185.490 x 185.760 um (aspect ratio 1.001) inside a die of 187.650 x 187.920 um. It was
 fixed at RTL freeze from the first full synthesis: 7,188 um\ :sup:`2` of cells after scan flop
 replacement, about 269 um\ :sup:`2` of taps and 11,806 um\ :sup:`2` of macros at 56% utilization
-(55.6% measured at the floorplan, 56.4% after placement in run place-1). The ring also sets a lower
+(55.8% measured at the floorplan and 56.6% after placement in run clean-1). The ring also sets a lower
 bound: four banks of 42.0 um and two gaps of 2.16 um stack to 172.3 um on the west and east edges.
 
 Macro placement
@@ -57,6 +57,10 @@ that the integration notes give.
 Measured results
 ----------------
 
+The figures come from run record-1, the full sign-off run on the layout that ``make signoff`` rebuilt
+from a clean clone (run clean-1), unless the source names another run. Figures through the SRAMs rest
+on their typical-only views and are estimates.
+
 .. list-table::
    :header-rows: 1
 
@@ -65,31 +69,31 @@ Measured results
      - Source
    * - Worst lookup latency over all 16 banks, handshake to handshake, without contention
      - 7 cycles (bound 8)
-     - bench run ``+test=latency``
+     - bench run ``+test=latency`` in record-1
    * - Sustained lookup rate, uniform random addresses, no inserts
      - 3.973 per cycle (target 3.6)
-     - bench run ``+test=workload``, sign-off run final-2
+     - bench run ``+test=workload`` in record-1
    * - Setup slack at SS with OCV, register to register and at the outputs
-     - +13.1 ps and +72.6 ps
-     - sign-off run final-2
+     - +35.8 ps into registers (worst from an input port) and +22.7 ps (estimate through the SRAMs)
+     - record-1
    * - Setup slack at TT and FF
-     - +157.2 ps and +225.9 ps
-     - sign-off run final-2
+     - +153.2 ps and +224.7 ps
+     - record-1
    * - Hold slack at SS, TT and FF
-     - +13.2 ps, +8.7 ps and +0.7 ps
-     - sign-off run final-2
+     - +25.1 ps, +16.3 ps and +6.4 ps (estimate at the SRAM pins)
+     - record-1
    * - Static IR drop, VDD and VSS, from the bump sites of the integration notes
-     - 1.571% and 1.249% (limit 2%)
-     - sign-off run final-2
+     - 1.449% VDD, 1.219% VSS (limit 2%, estimate)
+     - record-1
    * - Utilization of the core
-     - 55.6% at the floorplan
-     - run place-1
-   * - Standard cells and SLVT share at global route
-     - 63,584 cells, 11.7% SLVT
-     - run route-3
+     - 55.8% at the floorplan, 56.6% placed, 59.3% in the final layout
+     - clean-1 (``make check-floorplan``), record-1
+   * - Standard cells and SLVT share
+     - 66,820 cells at global route, 12.6% of 61,186 cells in the final layout
+     - clean-1
    * - Power at TT on the workload run
-     - 110.6 mW
-     - sign-off run final-2
+     - 110.5 mW (estimate)
+     - record-1
 
 The latency and rate are measured on the RTL, where the far banks cost no extra cycle. Timing after
 routing shows that the one spare register of the plan's eight-cycle bound was not needed.

@@ -8,10 +8,9 @@ SRAM macros inside, and it needs two clocks, two resets, an APB3 bus and a
 scan interface. What the ports and registers do is given in the interface
 specification.
 
-The block is not signed off yet. The README lists what is closed and what is
-open. The views in ``views/`` come from the ECO round of the rebuilt layout
-(run eco-3), which still has pins over the slew limit, so you must treat them
-as provisional.
+The README gives the sign-off verdict and lists what is closed and what is
+open. The views in ``views/`` come from the ECO round of the layout that
+``make signoff`` rebuilt from a clean clone (run clean-1).
 
 Clocks
 ------
@@ -41,9 +40,9 @@ clocks must run during a reset, because the resets act synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so a top-level tree must balance the block's clock pin against that
-arrival. In the final layout of run final-2, ``clk`` reaches the registers
-291.2 ps after the pin at SS on average (264.9 to 334.5 ps), and ``pclk``
-156.6 ps (153.2 to 159.0 ps). The Liberty models
+arrival. In the final layout of run clean-1, ``clk`` reaches the registers
+299.7 ps after the pin at SS on average (271.2 to 345.7 ps), and ``pclk``
+153.6 ps (152.2 to 155.8 ps). The Liberty models
 carry the insertion delay of each corner.
 
 Resets
@@ -180,9 +179,11 @@ past the outline. The M9 straps are on a 5 um pitch, so every pad lies over
 three straps of its own net.
 
 The static IR drop limit of the block is 2% per rail, measured from these
-sites. If you feed the block through a different bump map or a grid of your
-own, your drop adds to the block's, and the 2% must be shared between the
-levels.
+sites. In run record-1 the block's own drop is 1.449% on VDD and 1.219% on VSS
+at 110.5 mW (typical corner, workload run, estimate through the SRAMs). If you
+feed the block through a different bump map or a grid of your own, your drop
+adds to the block's, and within a 2% budget the levels above have 0.55% on VDD
+and 0.78% on VSS left.
 
 Views
 -----
@@ -227,10 +228,10 @@ macros' share of the power, and the static IR drop, which uses the macros'
 Liberty power and the per-macro figures that the specification states.
 
 The Liberty models hold the block's timing without its 5% on-chip variation.
-``make check-views`` compares them with the block for 80 sampled ports at each
-corner (run views-2). Setup, hold and unloaded clock-to-output agree exactly,
-and clock-to-output into 10 fF reads up to 7.5 ps later in the model. With the
-block's derates its setup and hold arcs are 8 to 37 ps worse than the models
+``make check-views`` compares them with the block for 82 sampled ports and 320
+arcs at each corner (run clean-1). Setup, hold and unloaded clock-to-output
+agree exactly, and clock-to-output into 10 fF reads up to 6.8 ps later in the
+model. With the block's derates its arcs are 8 to 39 ps worse than the models
 give, so
 you must apply a derate of your own at the top or keep that much margin on
 paths into and out of the block. A derate set at the top reaches only the
@@ -251,4 +252,4 @@ resets (at least 44.5 ns, with both clocks running) after a scan session and
 before functional use. The flop output QN inverts the data at
 each stage, and a chain's output is the shifted pattern inverted when the chain
 has an odd length. Chains 0 to 7 hold 992 flops each, except chain 3 with 993,
-and chain 8 holds 89 (``make check-floorplan`` on the final layout of run eco-3).
+and chain 8 holds 89 (``make check-floorplan`` on the final layout of run clean-1).

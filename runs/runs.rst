@@ -229,3 +229,24 @@ beside this file give the cause and the fix.
      -
      -
      - `model_1.rst`
+   * - clean-1
+     - cbbf644 / b80872c, `make signoff` from a clean clone into an empty build folder
+     - ECO round, GDS, views, sign-off command (SIGNOFF FAIL on the committed views, pending rows and
+       figures of the layout before it) and the project's scripts (all pass)
+     - +22.7
+     - 0
+     - +6.4 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,476 (+11,806 macros)
+     - `clean_1.rst`
+   * - record-1
+     - cbbf644 / b80872c, with clean-1's views committed and the pending list empty
+     - full sign-off run with `--record` on clean-1's layout
+     - +22.7
+     - 0
+     - +6.4 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,476 (+11,806 macros)
+     - `clean_1.rst`

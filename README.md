@@ -12,15 +12,17 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 
 The figures come from the frozen RTL (commit cbbf644) and the full run of the sign-off command with
 `--record` on the layout that `make signoff` rebuilt from a clean clone of commit b80872c (run
-record-1 on run clean-1's layout; the commits after b80872c change documents, the committed views and
-scripts outside the stages), unless the table names another run. That run printed SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record (written by `--record`) do not apply. Timing
+record-1 on run clean-1's layout; the commits after b80872c change documents, records, the committed
+views, the pending list and scripts outside the stages), unless the table names another run. That
+run printed SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record (written by
+`--record`) do not apply. Timing
 through the SRAMs rests on their typical-only views with a 10% derate, and their power and the IR
 drop on those views and the assumed per-macro figures, so the figures marked (estimate) are
 estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +35.8 ps into registers (worst from an input port) register to register, +22.7 ps at the outputs (estimate through the SRAMs) | record-1 |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +35.8 ps into registers (worst from an input port), +22.7 ps at the outputs (estimate through the SRAMs) | record-1 |
 | Hold at SS, TT and FF | at least 0 | +25.1 ps at SS, +16.3 ps at TT, +6.4 ps at FF (estimate at the SRAM pins) | record-1 |
 | APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | record-1 |
 | Scan shift | 100 MHz | setup +504.6 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist (SCAN PASS) | record-1, clean-1 |
@@ -71,7 +73,8 @@ of the current commit, which holds all three, has not been run.
 
 Open:
 
-- Release 1.0: {RELEASE}
+- Release 1.0 is not tagged: the release check (`signoff run --release`) on record-1's layout had not finished
+  when these figures were written.
 - Detailed routing takes 2 h 39 min, against about 90 minutes wanted. Leaving out AO221, OA33, AO32
   and AO33 cut the first four passes from 153 to 115 minutes and the markers after pass 0 from 24,837
   to 17,629, but pass 4 then spent 43 minutes on the last 90 markers, 64 of them M6 spacing (run

@@ -73,8 +73,8 @@ on their typical-only views and are estimates.
    * - Sustained lookup rate, uniform random addresses, no inserts
      - 3.973 per cycle (target 3.6)
      - bench run ``+test=workload`` in record-1
-   * - Setup slack at SS with OCV, register to register and at the outputs
-     - +35.8 ps into registers (worst from an input port) and +22.7 ps (estimate through the SRAMs)
+   * - Setup slack at SS with OCV, into registers and at the outputs
+     - +35.8 ps (worst from an input port) and +22.7 ps (estimate through the SRAMs)
      - record-1
    * - Setup slack at TT and FF
      - +153.2 ps and +224.7 ps

@@ -110,9 +110,9 @@ section Integration rules. In short:
   accepted on ``ln_notice``;
 * a core reset follows the order above.
 
- The tap and the acknowledgment have no ready,
-so the block can never hold them back. The link layer meets the duty rule by
-coalescing acknowledgments through the 4-bit count field.
+The tap and the acknowledgment have no ready, so the block can never hold them
+back. The link layer meets the duty rule by coalescing acknowledgments through
+the 4-bit count field.
 
 Pins and budgets
 ----------------

@@ -1,5 +1,5 @@
 route-2: detailed routing of the M8/M9-mesh global route
-=======================================================
+========================================================
 
 This run took the global route of run route-1 into detailed routing again, in a folder of its own, at
 eleven threads with the flow of commit aff3ebf (commit da9c8d8 then pinned that thread count). The

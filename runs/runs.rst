@@ -250,3 +250,13 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,476 (+11,806 macros)
      - `clean_1.rst`
+   * - release-1
+     - cbbf644 / b80872c, views and figures of clean-1 committed
+     - sign-off run with `--release` on clean-1's layout (SIGNOFF PASS, 30 checks)
+     - +22.7
+     - 0
+     - +6.4 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,476 (+11,806 macros)
+     - `release_1.rst`

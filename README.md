@@ -39,6 +39,7 @@ estimates.
 | Sustained lookup rate | at least 3.6 per cycle | 3.973 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-1 |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | record-1 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-1 |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks | release-1 |
 | Rebuild and sign-off from a clean clone | one working session | 4 h 29 min (3 h 52 min rebuild, 28 min sign-off command, 9 min scripts); the command failed only rebuilt, electrical and record, whose committed views, pending rows and figures came from the layout before it | clean-1 |
 
 <img src="runs/clean_1.png" width="320" alt="routed layout">
@@ -66,6 +67,10 @@ netlist and database in run clean-1: `scripts/xcheck.sh` (XCHECK PASS), `scripts
 `scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all
 passed). The hand-off views in `views/` come from clean-1's ECO round.
 
+Release 1.0 is the tag `v1.0`, on the commit that adds the record of run release-1:
+`signoff run --release` on clean-1's layout printed SIGNOFF PASS with 30 checks passed, record among
+them, and the same figures as record-1 (run release-1).
+
 The sign-off command itself, run inside clean-1's `make signoff`, printed SIGNOFF FAIL on rebuilt,
 electrical and record alone, because the clone's commit still held the views, the two slew rows of
 `signoff/pending` and the recorded figures of the layout before it. A `make signoff` from a clean clone
@@ -73,8 +78,6 @@ of the current commit, which holds all three, has not been run.
 
 Open:
 
-- Release 1.0 is not tagged: the release check (`signoff run --release`) on record-1's layout had not finished
-  when these figures were written.
 - Detailed routing takes 2 h 39 min, against about 90 minutes wanted. Leaving out AO221, OA33, AO32
   and AO33 cut the first four passes from 153 to 115 minutes and the markers after pass 0 from 24,837
   to 17,629, but pass 4 then spent 43 minutes on the last 90 markers, 64 of them M6 spacing (run

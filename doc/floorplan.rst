@@ -48,11 +48,14 @@ edge, and APB, scan, ``pclk`` and ``presetn`` on the east edge.
 Power grid
 ----------
 
-Followpin rails on M1 and M2 climb through one-cut stacks to vertical M7 links, one per net every
-5.4 um, which join a mesh of horizontal M8 and vertical M9 straps. The macros join the grid at M7, so
-the mesh runs on over them, and the register files, which draw about 6 mW each from a small area, have
-dense M7 straps of their own. The drop is judged by the sign-off check ``ir``, fed at the bump sites
-that the integration notes give.
+Followpin rails on M1 and M2 climb through one-cut stacks to every vertical M9 strap of their net that
+crosses them, every 5.0 um along a rail. A horizontal M8 strap 0.144 um wide lies over every rail
+position of the core, over the macros too, and meets each M9 strap of its net with a 12-cut V8 array,
+so the M8 and M9 straps form the mesh. The macros' M4 supply pins join each M9 strap that crosses them
+through 12 one-cut stacks, and the M8 straps over a macro stop short of the other net's stacks. No
+supply wire lies on M2 to M7 beyond the rails and the stacks' pads, which ``make check-floorplan``
+checks. The drop is judged by the sign-off check ``ir``, fed at the bump sites that the integration
+notes give.
 
 Measured results
 ----------------

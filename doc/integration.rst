@@ -157,11 +157,9 @@ both modes, because the functional outputs still toggle while the chains
 shift. Every pin, ``clk``, ``pclk``, ``rst_n`` and ``presetn`` included, is
 driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. No output
 depends combinationally on an input. The pins are on M5 on the north and south
-edges and on M6 on the east and west edges. Signals use M1 to M7, M8 and
-M9 carry the power mesh, and M7 also carries the link straps from the rails to
-the mesh and the straps over the register files. Power on M7 misses the
-specification's layer target (power on M8 and M9 only); the README lists it
-as open.
+edges and on M6 on the east and west edges. Signals use M1 to M7, and M8 and
+M9 carry the power mesh. M2 to M7 hold only the followpin rails and the pads of
+the supply stacks.
 
 Power
 -----

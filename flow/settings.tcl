@@ -36,26 +36,20 @@ set clock_layer_minimum M4
 set power_layers {M8 M9}
 
 # Power grid
-# M7 links carry the rails to the M8 mesh, because M8 runs parallel to the rails and covers them.
-# The M9 pitch divides the bump pitch, so every bump pad lies over the same three straps of its net.
-# The M9 straps are narrower than the M8 ones, because straps over 1 um wide need 1 um of spacing.
+# Every rail climbs to each M9 strap of its net that crosses it, and a thin M8 strap over the rail
+# joins those stacks into the horizontal half of the mesh. The M9 pitch divides the bump pitch, so
+# every bump pad lies over the same three straps of its net. Straps over 1 um wide need 1 um of
+# spacing, which sets the M9 width.
 set rail_width 0.018
 set rail_pitch 0.54
-set link_width 0.16
-set link_pitch 5.4
-set link_offset 1.35
-set table_strap_width 0.544
-set table_strap_pitch 1.35
-set table_strap_offset 0.3
-set mesh_width 1.6
+set rail_strap_width 0.144
 set m9_width 1.4
-set m8_pitch 5.4
-set m8_offset 1.35
 set m9_pitch 5.0
 set m9_offset 1.495
-set link_cut_pitch {0.34 0.08}
-set macro_cut_pitch 0.1
 set mesh_cut_pitch 0.114
+set macro_cut_pitch 0.114
+set mesh_clearance 0.05
+set mesh_piece_minimum 0.3
 
 # Bumps
 set bump_pitch 50.0

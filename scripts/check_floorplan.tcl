@@ -248,23 +248,43 @@ verdict $ordered lane_order "L2 lanes 0 to 3 and notice lanes 0 to 1 run from we
 verdict [expr {$signal_layer_maximum eq "M7"}] signal_layers "signals on M1 to $signal_layer_maximum"
 verdict [expr {$power_layers eq {M8 M9}}] power_layer_setting "mesh on $power_layers"
 set strap_layers {}
+set stray {}
+set pad_limit [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set rail_dbu [expr {round($rail_width * [$block getDbUnitsPerMicron])}]
+proc supply_shape {layer x0 y0 x1 y1 rail} {
+    upvar strap_layers strap_layers stray stray pad_limit pad_limit
+    set level [$layer getRoutingLevel]
+    if {$level == 0} return
+    set name [$layer getName]
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    if {[microns $length] >= 5.0} { dict incr strap_layers $name }
+    # Only rails, via landing pads and the M8 and M9 mesh may carry supply current
+    if {$level >= 8 || $rail || $length <= $pad_limit} return
+    if {[llength $stray] < 5} { lappend stray "$name [microns $x0],[microns $y0] [microns $length] um" } else { lappend stray ... }
+}
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} continue
-            set length [expr {max([$box getDX], [$box getDY])}]
-            if {[microns $length] >= 5.0} { dict incr strap_layers [[$box getTechLayer] getName] }
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                lassign [$box getViaXY] x y
+                # The M1 to M2 arrays along the rails have the rails' own shape
+                foreach shape [$via getBoxes] {
+                    set along_rail [expr {[$shape getDY] == $rail_dbu && [[$shape getTechLayer] getRoutingLevel] <= 2}]
+                    supply_shape [$shape getTechLayer] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] $along_rail
+                }
+                continue
+            }
+            set rail [expr {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getRoutingLevel] <= 2}]
+            supply_shape [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $rail
         }
     }
 }
-# M7 carries the straps that join the rails to the M8 and M9 mesh, since an M8 strap over the
-# parallel rails would cut off the rails of the other net beneath it. That misses the
-# specification's layer target (power on M8 and M9 only), so M7 is accepted here as a waiver that
-# the README lists as open (review row G2), and the item says so.
-set stray [lsearch -all -inline -not -regexp [dict keys $strap_layers] {^(M1|M2|M7|M8|M9)$}]
-set waiver [expr {[dict exists $strap_layers M7] ? "; M7 power waived, misses the layer target" : ""}]
-verdict [expr {[llength $stray] == 0}] strap_layers "straps on [dict keys $strap_layers]$waiver"
-foreach layer [concat M7 $power_layers] {
+set stray_count [expr {[llength $stray] > 5 ? "over 5" : [llength $stray]}]
+verdict [expr {[llength $stray] == 0}] supply_layers "$stray_count supply shapes on M1 to M7 beyond the rails and via pads [lrange $stray 0 4]"
+foreach layer $power_layers {
     verdict [dict exists $strap_layers $layer] mesh/$layer [expr {[dict exists $strap_layers $layer] ? "[dict get $strap_layers $layer] straps" : "no straps"}]
 }
 

@@ -1,0 +1,78 @@
+grid-2: a power grid with supply wires on M8 and M9 only
+========================================================
+
+The 1.0 grid joined the rails to the M8 and M9 mesh through vertical M7 links and gave the register
+files M7 straps of their own, which misses the layer target of the specification (power on M8 and
+M9 only, review row G2). This run designed a grid whose supply wires above the followpin rails all
+lie on M8 or M9, with only via stacks and their pads between, and judged it with the sign-off check
+``ir`` before the rebuild.
+
+The sign-off check cannot judge a placed database, since its extraction stops with "extraction found
+no routed net" (run on ``build/flow/3_place.odb`` of release 1.0, 255 s). Each trial grid was
+therefore built on a copy of the routed database of run clean-1 (``pdngen -ripup``, ``pdngen
+-reset``, then ``flow/pdn.tcl`` from its first grid command), and judged with ``signoff run
+signoff/avellino_rfa.toml --only ir,grid -D layout=...``. Between sign-off runs, scratch runs of
+OpenROAD's ``analyze_power_grid`` on copies of the same database, with the sign-off run's layer
+resistances, instance powers and feed points, took 2 minutes each and located the losses. Supply
+0.7 V at the typical corner, so 2% is 14.0 mV and the aim of 1.7% is 11.9 mV.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Grid
+     - VDD worst
+     - VSS worst
+   * - 1.0 (record-1)
+     - M7 links, M8 straps 1.6 um on 5.4 um, M7 straps over the register files
+     - 1.449%
+     - 1.219%
+   * - A
+     - rail stacks to M9, an M8 strap over each rail segment (rows only), macros' M4 pins to the M9
+       straps that cross them
+     - 10.653% (bank 9)
+     - 11.883% (bank 15)
+   * - B (scratch)
+     - A without the M8 straps
+     - 53.6%
+     -
+   * - C (scratch)
+     - A with 12-cut V8 arrays in place of the rail stacks' single V8 cut
+     - 7.98%
+     -
+   * - D (scratch)
+     - C, and M8 straps over every macro supply pin, stacked to the pin along its length
+     - 7.99%
+     - 7.84%
+   * - E
+     - M8 straps on every rail position across the whole core, over the macros too, cut short of the
+       other net's macro stacks, 12-cut V8 arrays at every M8 and M9 crossing of a net
+     - 1.403% (9.82 mV, hold queue)
+     - 1.397% (9.78 mV, top row)
+
+Trial A lost its drop in the strips beside the die edges that have no bump of one net: the VDD
+strip east of x = 165.6 um and the VSS strip west of x = 23 um, where the banks of the outer
+columns sit. The scratch map of D read 2 to 5 mV in the middle of the die and 40 to 56 mV over the
+east bank column. Current flows across ``x = 168 um`` (beside the east bank column, y 94 to 137 um)
+on M8 in the 1.0 grid (6.65 mA) and not at all in D, since the M8 straps of the rows ended at the
+macro halo and the macros' own M8 straps started at their edge, with no M9 strap of the same net
+crossing both. The current then had to come down the M9 straps from the rows north and south of the
+column. Trial E runs the M8 straps on over the macros, so the mesh is continuous, and its sign-off
+``ir`` passed on both rails with the ``grid`` check (7 of 7 items).
+
+Trial E went into the flow. ``make check-floorplan`` now fails on any supply shape on M1 to M7
+beyond the rails and pads of 0.2 um or less, and it printed
+``check: FAIL supply_layers: over 5 supply shapes on M1 to M7 beyond the rails and via pads {M7
+41.253,106.93 28.6 um} ...`` on the placed database of release 1.0 and
+``check: pass supply_layers: 0 supply shapes on M1 to M7 beyond the rails and via pads`` on the grid
+of trial E.
+
+Not checked
+-----------
+
+The trials used the placement and routing of clean-1, whose signal wires overlap the new stacks.
+That does not change the supply nets that ``ir`` extracts, but the rebuilt layout is the first with
+this grid, and its drc, routing and ir results are those of its own sign-off run.

@@ -4,13 +4,15 @@ MODELS := rfa_messages rfa_counting
 BUILD ?= ../build/model
 THREADS ?= 4
 LIMIT ?= 300
+CASES ?= ../tests/cases/cases.txt
 
 RUMUR ?= rumur
+RUMURFLAGS ?= --threads $(THREADS) --colour off --pack-state off
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-.PHONY: all clean $(MODELS:%=check-%)
-all: $(MODELS:%=check-%)
+.PHONY: all cases clean $(MODELS:%=check-%)
+all: $(MODELS:%=check-%) cases
 
 $(BUILD):
 	mkdir -p $@
@@ -19,7 +21,7 @@ $(BUILD):
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "model: rumur not found (apt-get install -y rumur)"; exit 1; }
 	@echo "model: generating $*"
-	$(RUMUR) --threads $(THREADS) --colour off --output $@ $<
+	$(RUMUR) $(RUMURFLAGS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	@echo "model: compiling $*"
@@ -38,5 +40,13 @@ $(MODELS:%=check-%): check-%: $(BUILD)/%
 	  echo "model: $* FAILED, see $(BUILD)/$*.log"; exit 1; fi; \
 	echo "model: $* passed in $$((finish - start)) s"
 
+# Each case patches a copy of a model, and its verifier must stop on the
+# expected error. A case that shows no error fails unless the table lists it
+# as a miss.
+cases: | $(BUILD)
+	@RUMUR="$(RUMUR)" RUMURFLAGS="$(RUMURFLAGS)" CC="$(CC)" CFLAGS="$(CFLAGS)" \
+	  ./check_cases.sh $(CASES) $(BUILD)/cases
+
 clean:
 	rm -f $(MODELS:%=$(BUILD)/%) $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.log)
+	rm -rf $(BUILD)/cases

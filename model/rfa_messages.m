@@ -474,9 +474,10 @@ begin
   end;
 end;
 
+-- The banks go on sweeping once started, whatever the state.
 ruleset l: Line do
 rule "sweep a word"
-  filter.state = Sweep & filter.sweep_left[l]
+  filter.sweep_left[l]
 ==>
 begin
   filter.bits[Retired()][l] := false;

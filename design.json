@@ -42,8 +42,8 @@
       "+test=latency",
       "+test=release",
       "+test=hold_full",
+      "+test=slot_check",
       "+test=rob_full",
-      "+test=commands",
       "+test=epoch",
       "+test=sweep_hammer",
       "+test=seed_reset",

@@ -291,10 +291,13 @@ specification.
        scanner and a single-cycle check, and no case removes the rule.
      - major
      - The RTL clears a slot's held flag when the scanner takes it and sets
-       it again only when the compare fails (``rfa_release_ctrl``). The model
-       was not extended.
-     - Open. No model case and no testbench run aims at it; the reference
-       model's early-completion check runs in every bench run.
+       it again only when the compare fails (``rfa_release_ctrl``). The
+       counting model now has the scanner and the check over two cycles.
+     - Model case H1, which keeps the held flag until the result and shows a
+       release marked done without a check of its own (run model-2), and
+       bench run ``+test=slot_check``, which fails on an early or repeated
+       completion (run bench-2). The three situations that it aims at are
+       counted only by a probe inside the RTL, which was not kept.
    * - H2
      - After 32,769 taps of one context and scope with none acknowledged, a
        release has (A - S) mod 2\ :sup:`16` = 32,767 and passes at its first
@@ -314,5 +317,6 @@ specification.
      - The plan's pipeline table puts the first check two edges after the
        snapshot write; the text now says that a first check reads the hold
        queue only after its slot's snapshot is written.
-     - No run aims at it; the reference model's early-completion check runs
-       in every bench run.
+     - The counting model checks that no first check reads the hold queue
+       before its slot's snapshot is written, or in the cycle of that write
+       (run model-2).

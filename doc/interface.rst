@@ -823,10 +823,19 @@ follows.
      - Completes normally
    * - Starts at edge *F* + 1 or later
      - Served normally. One that starts at *F* + 1 waits one more cycle
-       before its request is raised.
+       before its request is raised, so it has 4 to 7 wait states (4 or 5
+       in a simulation without metastability).
 
-If the slave sees the response and the reset at the same edge, the reset wins
-and the access completes with ``apb_pslverr``.
+The slave decides an access at the first edge at which it sees the response,
+or sees the core in reset after the edge at which it started the access, and
+``apb_pready`` is high in the ``pclk`` cycle after that edge. If the slave
+sees the response and the reset at the same edge, the reset wins and the
+access completes with ``apb_pslverr``. An access that the slave started at
+edge *P* + 1 or earlier and that is still open at edge *P* + 2 therefore
+completes with ``apb_pslverr`` at edge *P* + 3, and one that completes at edge
+*P* + 2 or earlier completes normally. An access that completes normally has
+3 to 6 wait states, also when the core performed it just before its reset,
+except for one that starts at *F* + 1.
 
 The minimum low time of ``rst_n`` is 4 ``pclk`` periods plus 4 ``clk`` periods
 (44.5 ns at the stated clocks), with both clocks running.
@@ -851,7 +860,11 @@ are held low from just after edge 2.
   stays in effect, and its response is discarded.
 * At edge *Q* + 3 the slave starts a transfer if ``apb_psel`` is high. A
   transfer that was held on the bus through the reset is therefore performed
-  and completed after it.
+  and completed after it. So is a transfer whose setup phase is sampled at
+  edge *Q*, *Q* + 1 or *Q* + 2. The wait states of such a transfer are
+  counted from edge *Q* + 3, as if its setup phase were sampled there, and a
+  core reset that the slave sees at that edge acts on it as on an access that
+  starts there.
 
 An APB reset alone does not touch the core. CTRL, the seed, the counters and
 the core ports keep running. The minimum low time of ``presetn`` is 4

@@ -496,34 +496,69 @@ tracks (48 nm pitch) per pin.
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7, and the power mesh uses M8 and M9. The grid has
-followpin rails on M1 and M2 and a mesh of horizontal M8 straps (1.6 um wide,
-5.4 um per VDD and VSS pair) and vertical M9 straps (1.4 um wide, 5.0 um per
-pair, which leaves the 1 um that wide straps need between them). The rails climb to vertical M7 links, which join the mesh. Note that an
-M8 strap runs parallel to the rails and covers several of them, so a stack from
-a rail of the other net beneath it cannot reach M9.
+Signals route on M1 to M7, and every supply wire above the followpin rails
+lies on M8 or M9, with only via stacks and their landing pads between them.
+Note that M8 runs parallel to the rails, so a wide M8 strap covers rails of
+both nets, and a rail beneath a strap of the other net could not climb past it.
+The grid therefore has these parts:
 
-The links are 0.16 um wide, one per net every 5.4 um, and each rail crossing
-has a stack one cut wide. A stack then blocks one or two M3 to M6 tracks. The
-links are this close because a cell in a 14 um channel must not be far from
-its own net's link along the rail (at most 2.7 um inside a row, and up to
-5.4 um at a row end beside a macro). The grid takes 7.1% of the M7 area, of
-which 5.9% are the links. With the spacing that a wide wire needs, the grid
-blocks 11 to 14% of the M7 tracks. The stacks take under 1% of the track length
-on M3 to M6, but a track that passes near a rail meets a stack at every link
-column of that rail's net, so about a third of the M4 tracks and almost half
-of the M6 tracks cannot carry a wire across a link column. The global router
-counts those blocked tracks in each of its cells.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The macros join the grid at M7, so that the mesh runs on over them, with M4 to
-M7 via arrays at a cut pitch of 0.1 um at every crossing of a strap with a
-supply pin. The sign-off current of a macro is its Liberty power at the
-workload's activity plus the figure of the limits, which gives about 6 mW for
-each register file (4.8 mW of it at the two clock pins) and 4.6 mW for each
-bank. A register file draws that from a sixth of a bank's area, so the register
-files have M7 straps of their own, 0.544 um wide and 1.35 um per pair, sized for
-the hold queue, the densest of them at about 57 uW/um\ :sup:`2`. The banks take
-the links that cross them.
+   * - Part
+     - Geometry
+   * - Rails
+     - M1 and M2 followpins, 0.018 um wide on every row edge, joined by V1 cuts
+       along their whole length
+   * - M9 straps
+     - Vertical, 1.4 um wide, 5.0 um per VDD and VSS pair, which leaves the
+       1 um that wide straps need between them
+   * - M8 straps
+     - Horizontal, 0.144 um wide, centred on every rail position of the core
+       and running on over the macros, 0.126 um apart
+   * - Rail stacks
+     - At every crossing of a rail with an M9 strap of its net: one cut on
+       each of V2 to V7 and a 12-cut V8 array, so 5.0 um apart along a rail
+   * - Strap arrays
+     - A 12-cut V8 array at every crossing of an M8 strap with an M9 strap of
+       its net
+   * - Macro stacks
+     - Under every crossing of an M4 supply pin with an M9 strap of its net:
+       12 stacks of one cut on each of V4 to V8, 0.114 um apart
+
+The sign-off resistances are 1.268, 0.832, 0.487 and 0.401 ohm per square on
+M1, M2, M4 and M8 or M9, and 17.2 (V1 to V3), 11.8 (V4, V5), 8.2 (V6, V7) and
+6.3 ohm (V8) per cut. A rail stack is then 75 ohm, a macro stack 46 ohm and
+the 12 stacks of a crossing 3.9 ohm. The M8 straps of one net give 0.144 um of
+metal per 0.54 um of height, 1.5 ohm per square across the mesh, close to
+the 1.35 of 1.6 um straps on a 5.4 um pitch. An M8 strap over a macro stops
+0.05 um short of a stack pad of the other net, and a strap piece that crosses
+no whole M9 strap of its net is left out, because it would join nothing.
+
+Sign-off draws the macros' Liberty power at the workload's activity plus the
+figures of the requirements, about 6 mW for each register file (4.8 mW of it
+at the two clock pins) and 4.6 mW for each bank, 91.6 mW in all, and about
+19 mW for the cells. These are above the requirements' 35.2 mW of macros, so
+the grid is sized for them. The 19 mW of cells over the 22,650 um\ :sup:`2`
+outside the macros put about 0.65 uA on every um of a rail at 0.7 V, because a
+rail serves 0.54 um of rows. A rail stack then carries 3.2 uA and drops
+0.24 mV, and the rail between two stacks drops less than 0.06 mV. A cell that
+draws ten times the average, such as a clock buffer at a row end, sees about
+3 mV locally. A bank pin carries about 40 uA at each of its three crossings
+(0.16 mV). A pin of the hold queue carries 0.8 mA at one or two crossings,
+which gives up to 3.1 mV in the stacks and about 1.5 mV along the M4 pin, so
+the register files are the hottest part of the grid. The drop from the bumps
+through the mesh is not derived here. It is judged by the sign-off check
+``ir``, which ran on the grid in run grid-2 before the rebuild.
+
+The stacks block track length on M3 to M7 only near the rails and the macro
+pins. A rail stack blocks one or two tracks on each of M3 to M7, and a track
+that passes near a rail meets a stack at every M9 strap of that rail's net,
+every 5.0 um. Over a macro, the 12 stacks of a crossing close M5 and M7 under
+that part of each M9 strap where a pin lies. The global router counts those
+blocked tracks in each of its cells, and run grid-2 compares its capacity
+with that of the 1.0 grid.
 
 For static IR drop the block is fed at the die's micro-bump sites: two square
 arrays on a 50 um pitch, one for VDD and one for VSS, offset from each other by
@@ -748,8 +783,8 @@ Protocol models
 
 The release and epoch protocol is model-checked with rumur. ``make model``
 runs both models with 4 threads and a limit of 300 s each, and fails on an
-error or a time-out. Run model-1 reproduced the state counts below in 128 s
-and 186 s.
+error or a time-out. It then runs the model cases below. Run model-2 gave the
+state counts and times in this table.
 
 .. list-table::
    :header-rows: 1
@@ -765,14 +800,15 @@ and 186 s.
        the output register, 2 outstanding writes, 1 insert in flight, 3-bit
        counts
      - 6,940,286
-     - 114 s
+     - 170 s
      - No error, liveness holds
    * - ``rfa_counting``
-     - 1 context, 2 scopes, 2 hold entries, 6-bit counts, at most 2 writes
-       outstanding, acknowledgment count 0 or 1, one idle cycle in every 3 on
-       tap and acknowledgment
-     - 3,996,206
-     - 192 s
+     - 1 context, 2 scopes, 2 release slots, 6-bit counts, at most 2 writes
+       outstanding on the first scope and one tap on the second,
+       acknowledgment count 0 or 1, one idle cycle in every 3 on tap and
+       acknowledgment
+     - 2,171,612
+     - 121 s
      - No error
 
 The message model has the release side of one die, the link in both
@@ -782,29 +818,54 @@ checks that a release completes only when all writes tapped before it are
 acknowledged, that no L2 copy is stale at the end of a walk by a write whose
 release completed before the ACQUIRE was accepted, that WALK_END waits for
 all invalidation handshakes, that an unexpected command changes nothing, and
-that from any state the block can return to idle without a reset. It leaves
-out more than one line, lane or context, lookups outside a walk, a blocked
-completion port, false positives of the filter, the APB crossing and the edges
-of the reset synchronizers. The two epochs are renamed at each flip so that
-the current one is 0. The first version ran past 300 s, and this renaming is
-the cut that brought it under the limit.
+that from any state the block can return to idle without a reset. Once a
+sweep has started, the banks finish it whatever the epoch state is. The model
+leaves out more than one line, lane or context, lookups outside a walk, a
+blocked completion port, false positives of the filter, the APB crossing and
+the edges of the reset synchronizers. The two epochs are renamed at each flip
+so that the current one is 0. The first version ran past 300 s, and this
+renaming is the cut that brought it under the limit.
 
-The counting model steps the counting pipeline one clock edge per rule, with
-all inputs chosen freely in each cycle under the integration rules. A field
-that was never written holds a distinct value, and reading it is an error. It
-checks the exact snapshot, that no check passes early, that no field is read
-before it is written, that each failed release has its entry, and the recheck
-and completion bounds of one release picked at acceptance (20 and 24 cycles at
-this size). It leaves out more than one context, releases on the second scope,
-acknowledgments of more than 1, ACQUIRE and WALK_END completions, and the core
-reset. Its release path has one release waiting for the issue read and one for
-the ack table, where the RTL has up to 32 waiting in acceptance order with a
-late-tap counter each.
+The counting model steps the release side one clock edge per rule as the RTL
+has it, with all inputs chosen freely in each cycle under the integration
+rules. It holds both tables with their port register, modify stage,
+forwarding and written flags, the command register and ``fn_cmd_ready``, the
+release slots with their used, waiting, held and done flags, the acceptance
+order with the early lookups of the next issue read and first check, the
+late-tap counters, the snapshot write, the scanner, the alternation of free
+ack-table cycles, the check over two cycles, the done pick and the completion
+register. A field that was never written holds a distinct value, and reading
+it is an error. The model checks the following:
 
-Each case below is a copy of a model with one rule removed or changed. Where
-the checker found a failure its message is given, and each case is carried by
-a testbench run. The copies were not kept in the repository, and run model-1
-did not repeat them.
+* the snapshot is exact;
+* no check passes early;
+* no field is read before it is written;
+* every release finds a free slot;
+* issue reads and first checks follow acceptance order;
+* no check reads the hold queue before its slot's snapshot is written, or in
+  the cycle of that write;
+* no release completes twice, or without a check of its own.
+
+It also times one release picked at acceptance. At this size a held release
+is taken by the scanner within 7 cycles. Once all of a release's writes are
+acknowledged, it enters the completion register within 13 cycles in which
+``fn_cpl_ready`` is high. The model leaves out more than one context, releases
+on the second scope, acknowledgments of more than 1, ACQUIRE, WALK_END and
+error completions, and the core reset. It has 2 slots where the RTL has 32.
+The compare result is worked out at the ack-table read and carried through
+both check stages, because the values read do not change after that edge.
+With two taps on the second scope the model took 3,925,440 states and up to
+247 s in trial runs of model-2. The second scope therefore gets one tap,
+which leaves out two updates of that scope in flight at once and the
+forwarding from one to the next.
+
+Each case below is a copy of a model with one rule removed or changed. It is
+kept as a patch in ``tests/cases/``, and ``tests/cases/cases.txt`` names the
+error that the case must show. ``make model`` applies each patch to a copy in
+the build folder and runs it. A case passes only if the verifier stops on its
+error. A case that shows no error fails unless the table lists it as a miss
+with its reason, and ``make model`` then prints MISS for it. The results are
+those of run model-2, and each case is also carried by a testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -816,7 +877,7 @@ did not repeat them.
      - Run
    * - C1
      - Snapshot correction for late taps
-     - Snapshot too high
+     - Snapshot differs from the taps before the release
      - ``+test=release``
    * - C2
      - Whole-word first write (R1)
@@ -827,21 +888,27 @@ did not repeat them.
      - Field read before written
      - ``+test=stale_tables``
    * - C4
-     - Hold entry reserved at acceptance (R5)
-     - Failed release without entry
+     - Slot reserved at acceptance (R5), with ``fn_cmd_ready`` counting only
+       held slots
+     - Release accepted with no free slot
      - ``+test=hold_full``
    * - C5
      - Done flag
-     - Not reached in 240 s
+     - Completion bound missed
      - ``+test=release``
    * - C6
      - Alternation of free ack-table slots (R2)
-     - Not reached in 240 s
+     - No error with 2 slots (listed miss)
      - ``+test=release``
    * - C7
      - Completion priority other than done slots first
-     - Completion bound missed
+     - No error with 2 slots (listed miss)
      - ``+test=hold_full``
+   * - H1
+     - A slot under check is neither held nor free, with the held flag kept
+       until the result
+     - Release marked done without a check of its own
+     - ``+test=slot_check``
    * - M1
      - Acknowledgments in issue order
      - Early release
@@ -868,7 +935,7 @@ did not repeat them.
      - ``+test=seed_reset``
    * - M7
      - ACQUIRE waits during SWEEP
-     - Not reached in 240 s
+     - Stale line after the walk
      - ``+test=sweep_hammer``
    * - M8
      - Core reset only with no write outstanding (R4)
@@ -877,10 +944,26 @@ did not repeat them.
 
 M1, M2 and M8 are integration rules that the block cannot see, and their runs
 check the block's side of them: the counting, the epoch of a notice accepted in
-DRAIN, and counting from the first edge of ``fn_online``. In C7 three simpler
-completion priorities failed, and the one that passed gives done slots first,
-in rotation, ahead of any release that passes in the same cycle. The RTL uses
-this order.
+DRAIN, and counting from the first edge of ``fn_online``.
+
+In H1 the scanner takes a held slot again one cycle after its first check.
+The first check passes and frees the slot, and the second marks the next
+release in that slot done.
+
+In M7 the epoch flips in SWEEP while the banks go on sweeping, so the sweep
+clears the epoch that the walk is about to read.
+
+C5 misses the completion bound. Without the flag, a release that passes while
+the completion register is busy goes back to the scanner and waits for
+another check. The counter wrap that the flag guards against is not reached
+at this size.
+
+C6 and C7 show no error with two slots. A new release takes a free ack-table
+cycle only once in a life of at least 9 cycles, and a free cycle comes at
+least once in 3, so the scanner is never held off past its bound. A done slot
+can be passed over only by the one other release, and only once. The RTL
+gives done slots first, in rotation, ahead of any release that passes in the
+same cycle.
 
 RTL freeze
 ----------

@@ -150,6 +150,8 @@ module avellino_rfa_tb;
     );
 
     rfa_ref_model model (
+        .clk             (clk),
+        .pclk            (pclk),
         .rst_n           (rst_n),
         .presetn         (presetn),
         .l2_lookup_valid (l2_lookup_valid),
@@ -240,6 +242,13 @@ module avellino_rfa_tb;
     int unsigned tag_accept_edge [256];
     int unsigned tag_done_edge [256];
     int          tag_next;
+    bit          cpl_valid_before;
+    bit          cpl_ready_before;
+    int unsigned release_accept_edge;
+    bit          release_accept_unmet;
+    int unsigned reuse_edges;
+    int unsigned reuse_unmet;
+    int unsigned last_ack_edge [256];
 
     // Write tap and link layer
     tap_t        tap_queue[$];
@@ -419,10 +428,17 @@ module avellino_rfa_tb;
             tag_done_edge[t] = 0;
             taps_counted[t] = 0;
             ack_hold[t] = 0;
+            last_ack_edge[t] = 0;
             key_active[t] = 0;
             write_ready_edge[t].delete();
         end
         tag_next = 0;
+        cpl_valid_before = 0;
+        cpl_ready_before = 0;
+        release_accept_edge = 0;
+        release_accept_unmet = 0;
+        reuse_edges = 0;
+        reuse_unmet = 0;
         tap_pct = 0;
         tap_parity = 0;
         tap_hot_key = -1;
@@ -679,13 +695,33 @@ module avellino_rfa_tb;
                 end
             end
         end
+
+        // Count releases accepted at the edge at which a release completion entered the completion register
+        if (fn_cpl_valid && !(cpl_valid_before && !cpl_ready_before)) begin
+            if (model.started && fn_cpl_op == 2'(OP_RELEASE) && release_accept_edge == this_edge - 1) begin
+                reuse_edges++;
+                reuse_unmet += release_accept_unmet ? 1 : 0;
+            end
+        end
+        cpl_valid_before = fn_cpl_valid;
+        cpl_ready_before = fn_cpl_ready;
         if (fn_cmd_valid && fn_cmd_ready) begin
             cmd_presented = 0;
             command_at_online_edge |= this_edge == model.release_edge + 4;
             tag_accepted[fn_cmd_tag] = 1;
             tag_accept_edge[fn_cmd_tag] = this_edge;
+            if (fn_cmd_op == 2'(OP_RELEASE)) begin
+                release_accept_edge = this_edge;
+                release_accept_unmet = model.ack_of(fn_cmd_ctx, fn_cmd_scope) != model.issue_of(fn_cmd_ctx, fn_cmd_scope);
+            end
+        end
+        if (ln_ack_valid && fn_online) begin
+            last_ack_edge[int'(ln_ack_ctx) * 4 + int'(ln_ack_scope)] = this_edge;
         end
         if (fn_cpl_valid && fn_cpl_ready) begin
+            if (model.started && (!tag_accepted[fn_cpl_tag] || tag_done[fn_cpl_tag])) begin
+                bench_fail($sformatf("completion op %0d tag %0d taken again or without an accepted command", fn_cpl_op, fn_cpl_tag));
+            end
             tag_done[fn_cpl_tag] = 1;
             tag_err[fn_cpl_tag] = fn_cpl_err;
             tag_done_edge[fn_cpl_tag] = this_edge;
@@ -804,6 +840,7 @@ module avellino_rfa_tb;
     task automatic finish_run();
         quiesce();
         model.final_check();
+        model.report_apb();
         $display("run %s: %0d lookups, %0d invalidations, %0d notices, %0d completions, %0d APB transfers in %0d edges",
                  test_name, lookups_total, invals_total, notices_total, model.completions_seen, model.apb_transfers, edge_count);
         $display("BENCH PASS");
@@ -952,6 +989,7 @@ module avellino_rfa_tb;
         apb_write(ADDR_SEED_LO, seed_value[31:0]);
         apb_write(ADDR_SEED_HI, {24'b0, seed_value[39:32]});
         apb_write(ADDR_CTRL, ctrl);
+        apb_expect(ADDR_SEED_HI, {24'b0, seed_value[39:32]}, "SEED_HI after configuration");
     endtask
 
     // Poll STATUS until the epoch control is idle
@@ -1056,6 +1094,7 @@ module avellino_rfa_tb;
         for (int t = 0; t < 256; t++) begin
             tag_done[t] = 0;
             tag_busy[t] = 0;
+            tag_accepted[t] = 0;
         end
     endfunction
 
@@ -1098,13 +1137,14 @@ module avellino_rfa_tb;
 
     task automatic apb_background_reads();
         logic [31:0] data;
-        logic [11:0] addresses [4];
+        logic [11:0] addresses [5];
         addresses[0] = ADDR_SEED_LO;
         addresses[1] = ADDR_CTRL;
         addresses[2] = ADDR_CNT_LOOKUP;
         addresses[3] = ADDR_STATUS;
+        addresses[4] = ADDR_SEED_HI;
         while (apb_background) begin
-            apb_read(addresses[rand32() % 4], data);
+            apb_read(addresses[rand32() % 5], data);
             repeat (rand_range(0, 3)) @(posedge pclk);
         end
     endtask
@@ -2136,7 +2176,7 @@ module avellino_rfa_tb;
         int unsigned start_pclk;
         int          transfer_cycles;
         logic [31:0] seed_low;
-        watchdog_edges = 45000;
+        watchdog_edges = 75000;
         power_on();
 
         // Register map
@@ -2228,7 +2268,268 @@ module avellino_rfa_tb;
             $display("edge %0d: %s reset placed in each of %0d cycles of a transfer", edge_count,
                      kind == 0 ? "core" : kind == 1 ? "APB" : "core and APB", transfer_cycles + 2);
         end
+        core_reset_sweep();
+        reset_edge_accesses();
         set_streams(0, 0, 100);
+    endtask
+
+    // Core resets that fall from 30 ns before the setup edge of an access to 10 ns after it
+    task automatic core_reset_sweep();
+        logic [31:0] data;
+        logic [31:0] value;
+        bit          slverr;
+        bit          aborted;
+        bit          write;
+        real         offset;
+        for (int step = 0; step < 24; step++) begin
+            offset = -30.0 + 1.7 * step;
+            write = step % 3 == 2;
+            value = rand32();
+            if (!write) begin
+                apb_write(ADDR_SEED_LO, value);
+            end
+            apb_lock();
+            @(posedge pclk);
+            #(PCLK_PERIOD_NS / 4.0);
+            fork
+                begin
+                    #(3.0 * PCLK_PERIOD_NS + 0.75 * PCLK_PERIOD_NS + offset);
+                    reset_pulse(1, 0, CORE_RESET_MIN_NS);
+                end
+                begin
+                    repeat (3) @(posedge pclk);
+                    #(PCLK_PERIOD_NS / 4.0);
+                    apb_transfer(write, ADDR_SEED_LO, value, 1, data, slverr, aborted);
+                    apb_transfer(0, ADDR_SEED_LO, '0, 0, data, slverr, aborted);
+                end
+            join
+            apb_busy = 0;
+            forget_commands();
+            link_clear();
+            wait_online(100);
+            wait_edges(4);
+        end
+        $display("edge %0d: core reset placed from 30 ns before to 10 ns after the setup edge of an access", edge_count);
+    endtask
+
+    // Move one reset input into the safe window of its own clock, then drive it
+    task automatic drive_reset(input bit core, input bit level);
+        if (core) begin
+            while (!clk_safe($realtime)) begin
+                #(0.05);
+            end
+            rst_n = level;
+        end else begin
+            while (!pclk_safe($realtime)) begin
+                #(0.05);
+            end
+            presetn = level;
+        end
+    endtask
+
+    // Accesses in the first pclk cycles after each reset ends, alone and overlapped at their minimum lengths
+    task automatic reset_edge_accesses();
+        real         core_delays [6];
+        string       kind_names [6];
+        logic [11:0] access_addr [5];
+        logic [31:0] data;
+        bit          slverr;
+        bit          aborted;
+        int          count;
+        core_delays = '{0.0, 0.0, 0.0, -4.5, APB_RESET_MIN_NS, -20.0};
+        kind_names = '{"core alone", "APB alone", "both starting together", "both ending together",
+                       "core reset as the APB reset ends", "APB reset inside the core reset"};
+        access_addr = '{ADDR_SEED_HI, ADDR_SEED_LO, ADDR_CTRL, ADDR_SEED_HI, ADDR_STATUS};
+        count = 0;
+        for (int kind = 0; kind < 6; kind++) begin
+            bit core;
+            bit apb;
+            core = kind != 1;
+            apb = kind != 0;
+            for (int phase = 0; phase < 5; phase++) begin
+                for (int delay = 0; delay < 3; delay++) begin
+                    for (int target = 0; target < ((core && apb) ? 2 : 1); target++) begin
+                        bit          target_core;
+                        bit          write;
+                        bit          core_released;
+                        bit          apb_released;
+                        logic [11:0] addr;
+                        logic [31:0] value;
+                        target_core = core && (!apb || target == 1);
+                        addr = access_addr[count % 5];
+                        write = count % 5 == 3;
+                        value = rand32();
+                        count++;
+
+                        // Give the register under test a fresh value unless it is written
+                        if (!write && addr != ADDR_STATUS) begin
+                            apb_write(addr, addr == ADDR_SEED_HI ? {24'b0, value[7:0]} : addr == ADDR_CTRL ? {30'b0, value[1:0]} : value);
+                        end
+                        apb_lock();
+                        @(posedge pclk);
+                        #(1.0 + 2.0 * phase);
+
+                        // Both resets at their own minimum lengths, the core reset delayed by the kind's offset
+                        core_released = 0;
+                        apb_released = 0;
+                        fork
+                            if (core) begin
+                                #(core_delays[kind] > 0.0 ? core_delays[kind] : 0.0);
+                                drive_reset(1, 1'b0);
+                                #(CORE_RESET_MIN_NS);
+                                drive_reset(1, 1'b1);
+                                core_released = 1;
+                            end
+                            if (apb) begin
+                                #(core_delays[kind] < 0.0 ? -core_delays[kind] : 0.0);
+                                drive_reset(0, 1'b0);
+                                #(APB_RESET_MIN_NS);
+                                drive_reset(0, 1'b1);
+                                apb_released = 1;
+                            end
+                            begin
+                                // Drive the setup phase within the input budget of the first pclk cycle after the release
+                                wait (target_core ? core_released : apb_released);
+                                if (pclk_phase($realtime) > PCLK_PERIOD_NS / 2.0) begin
+                                    @(posedge pclk);
+                                    #(PCLK_PERIOD_NS / 4.0);
+                                end
+                                repeat (delay) @(posedge pclk);
+                                if (delay > 0) begin
+                                    #(PCLK_PERIOD_NS / 4.0);
+                                end
+                                apb_hold_in_reset = !presetn;
+                                apb_transfer(write, addr, value, 1, data, slverr, aborted);
+                                apb_hold_in_reset = 0;
+                                apb_transfer(0, ADDR_SEED_HI, '0, 0, data, slverr, aborted);
+                            end
+                        join
+                        apb_busy = 0;
+                        if (core) begin
+                            forget_commands();
+                            link_clear();
+                            wait_online(100);
+                        end
+                        wait_edges(4);
+                    end
+                end
+            end
+            if (core && apb) begin
+                $display("edge %0d: %s, accesses from the first pclk cycle after each release", edge_count, kind_names[kind]);
+            end else begin
+                $display("edge %0d: %s, accesses from the first pclk cycle after the release", edge_count, kind_names[kind]);
+            end
+        end
+    endtask
+
+    // A held release rechecked while one acknowledgment arrives at each offset, then slots reused back to back
+    task automatic test_slot_check();
+        int          key;
+        int          tag;
+        int          hot;
+        int          hold_key;
+        int unsigned accept_edge;
+        int unsigned ack_edge;
+        int unsigned done_edge;
+        int          after_ack [$];
+        int          steps;
+        int          nearest;
+        int          farthest;
+        watchdog_edges = 12000;
+        power_on();
+        apb_write(ADDR_CTRL, CTRL_COUNT_EN);
+        ack_pct = 100;
+        ack_max_count = 1;
+        ack_delay_min = 2;
+        ack_delay_max = 2;
+
+        // One held release, its single write acknowledged at offsets 0 to 15 after its first check
+        $display("edge %0d: one held release, its acknowledgment moved one edge at a time", edge_count);
+        key = 11 * 4 + 1;
+        for (int offset = 0; offset < 16; offset++) begin
+            ack_hold[key] = 1;
+            tap_queue.push_back('{ctx: key / 4, scope: key % 4});
+            wait_inputs_taken(50);
+            wait_edges(4);
+            tag = send_release(key / 4, key % 4);
+            wait_tag_accepted(tag, 50);
+            accept_edge = tag_accept_edge[tag];
+            while (edge_count + 1 < accept_edge + 11 + offset) begin
+                @(core_sampled);
+            end
+            ack_hold[key] = 0;
+            wait_tag(tag, 200, "held release");
+            ack_edge = last_ack_edge[key];
+            done_edge = tag_done_edge[tag];
+            after_ack.push_back(int'(done_edge - ack_edge));
+            $display("offset %0d: ack at edge a + %0d, completion taken at edge a + %0d, %0d edges after the ack",
+                     offset, ack_edge - accept_edge, done_edge - accept_edge, done_edge - ack_edge);
+            wait_edges(8);
+        end
+
+        // The completion moves in steps, one for each recheck that the acknowledgment just misses
+        steps = 0;
+        nearest = after_ack[0];
+        farthest = after_ack[0];
+        for (int j = 1; j < after_ack.size(); j++) begin
+            if (after_ack[j] > after_ack[j - 1]) begin
+                steps++;
+            end
+            nearest = after_ack[j] < nearest ? after_ack[j] : nearest;
+            farthest = after_ack[j] > farthest ? after_ack[j] : farthest;
+        end
+        $display("edge %0d: the completion falls %0d to %0d edges after the ack, with %0d steps over 16 offsets",
+                 edge_count, nearest, farthest, steps);
+
+        // Back-to-back releases on passing, held and single-acknowledged keys, with a stalling completion port
+        $display("edge %0d: back-to-back releases with slots freed and taken in consecutive cycles", edge_count);
+        hot = 11 * 4;
+        hold_key = 20 * 4;
+        tap_key_low = hot;
+        tap_key_span = 4;
+        tap_pct = 25;
+        ack_pct = 35;
+        ack_delay_min = 2;
+        ack_delay_max = 24;
+        cpl_ready_pct = 85;
+        reuse_edges = 0;
+        reuse_unmet = 0;
+        for (int j = 0; j < 24; j++) begin
+            tap_queue.push_back('{ctx: hold_key / 4, scope: hold_key % 4});
+        end
+
+        // Odd rounds keep many slots held, even rounds only one or two, so that the scanner comes back to a slot at once
+        for (int round = 0; round < 8; round++) begin
+            ack_hold[hold_key] = round % 2 == 1;
+            tap_pct = round % 2 == 1 ? 25 : 6;
+            for (int j = 0; j < 300; j++) begin
+                if (cmd_queue.size() < 2) begin
+                    int choice;
+                    choice = rand_range(0, 9);
+                    if (choice < (round % 2 == 1 ? 3 : 6)) begin
+                        key = 40 * 4 + rand_range(0, 3);
+                    end else if (choice < 8 || round % 2 == 0) begin
+                        key = hot + rand_range(0, 3);
+                    end else begin
+                        key = hold_key;
+                    end
+                    void'(send_release(key / 4, key % 4));
+                end
+                @(core_sampled);
+            end
+            ack_hold[hold_key] = 0;
+            tap_queue.push_back('{ctx: hold_key / 4, scope: hold_key % 4});
+            wait_edges(40);
+        end
+        tap_pct = 0;
+        cpl_ready_pct = 100;
+        wait_commands_idle(3000);
+        $display("edge %0d: %0d releases accepted as a release completion entered the completion register, %0d of them with writes unacknowledged",
+                 edge_count, reuse_edges, reuse_unmet);
+        $display("edge %0d: longest release wait %0d edges", edge_count, model.longest_release_wait);
+        if (reuse_unmet == 0) begin
+            bench_fail("no release with unacknowledged writes was accepted as a slot was freed");
+        end
     endtask
 
     // One lane at a time holds the marked hits of a walk in its reorder slots
@@ -2365,6 +2666,7 @@ module avellino_rfa_tb;
             "epoch": begin
                 test_epoch();
                 test_flush_order();
+                test_commands();
             end
             "sweep_hammer":  test_sweep_hammer();
             "seed_reset":    test_seed_reset();
@@ -2372,6 +2674,7 @@ module avellino_rfa_tb;
             "reset_traffic": test_reset_traffic();
             "reset_apb":     test_reset_apb();
             "flush_order":   test_flush_order();
+            "slot_check":    test_slot_check();
             default: bench_fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

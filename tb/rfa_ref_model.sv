@@ -2,6 +2,8 @@
 `timescale 1ns/1ps
 
 module rfa_ref_model (
+    input logic         clk,
+    input logic         pclk,
     input logic         rst_n,
     input logic         presetn,
     input logic [3:0]   l2_lookup_valid,
@@ -49,9 +51,13 @@ module rfa_ref_model (
     localparam int PRESET_ASSERT_EDGES = 3;
     localparam int PRESET_RELEASE_EDGES = 3;
 
-    // APB wait states
-    localparam int WAIT_MIN = 3;
-    localparam int WAIT_MAX = 6;
+    // APB wait states without metastability, and the longest wait for the reset error
+    localparam int WAIT_MIN       = 3;
+    localparam int WAIT_MAX       = 4;
+    localparam int WAIT_LAST_MIN  = 4;
+    localparam int WAIT_LAST_MAX  = 5;
+    localparam int WAIT_ERROR_MIN = 1;
+    localparam int WAIT_ERROR_MAX = 6;
 
     // Bounds of the specification
     localparam int INIT_READY_EDGE     = 261;
@@ -73,9 +79,6 @@ module rfa_ref_model (
     localparam int WALK_END_BOUND      = 512;
     localparam int LANE_CAPACITY_BOUND = 32;
 
-    // Margins of the register crossing, in ns
-    localparam real CROSSING_MARGIN_NS = 50.0;
-
     localparam int OP_RELEASE  = 0;
     localparam int OP_ACQUIRE  = 1;
     localparam int OP_WALK_END = 2;
@@ -90,6 +93,16 @@ module rfa_ref_model (
     localparam int REG_SEED_HI = 3;
     localparam int REG_COUNT0  = 4;
     localparam int REG_COUNT   = 10;
+
+    // Kinds of APB transfer in the tally
+    localparam int APB_NORMAL        = 0;
+    localparam int APB_IN_WINDOW     = 1;
+    localparam int APB_LAST_EDGE     = 2;
+    localparam int APB_RESET_WAITING = 3;
+    localparam int APB_PERFORMED     = 4;
+    localparam int APB_HELD          = 5;
+    localparam int APB_DROPPED       = 6;
+    localparam int APB_OUTCOMES      = 7;
 
     localparam int COUNT_RELEASE = 0;
     localparam int COUNT_ACQUIRE = 1;
@@ -136,10 +149,17 @@ module rfa_ref_model (
     } insert_t;
 
     typedef struct {
-        real start_time;
-        real end_time;
-        bit  ended;
-    } interval_t;
+        bit          filter_enable;
+        bit          filter_uncertain;
+        bit          count_enable;
+        bit          count_uncertain;
+        logic [39:0] seed;
+        bit          seed_alt_valid;
+        bit          seed_unknown;
+        bit [9:0]    reg_unknown;
+        int unsigned count_high [6];
+        bit          count_free [6];
+    } register_view_t;
 
     // Run state
     int unsigned edge_now;
@@ -152,7 +172,6 @@ module rfa_ref_model (
     int unsigned reset_edge0;
     int unsigned release_edge;
     bit          release_seen;
-    interval_t   core_resets[$];
     bit          online_seen_high;
 
     // Counting tables
@@ -222,12 +241,16 @@ module rfa_ref_model (
     int unsigned apb_release_edge;
     bit          apb_release_seen;
     bit          transfer_through_reset;
-    int          transfer_waits;
     bit          transfer_active;
     bit          transfer_write;
     logic [11:0] transfer_addr;
     logic [31:0] transfer_wdata;
-    real         transfer_start_time;
+    int unsigned transfer_start_edge;
+    bit          transfer_seen_at_start;
+    bit          transfer_seen_after_start;
+    int unsigned transfer_reset_edge;
+    bit          transfer_saw_clear;
+    register_view_t transfer_view;
     int unsigned transfer_count_start [6];
     int unsigned transfer_slop_start [6];
     bit [7:0]    status_states;
@@ -238,6 +261,16 @@ module rfa_ref_model (
     int          status_hold_low;
     int          status_hold_high;
     int unsigned apb_transfers;
+    int unsigned apb_edge_now;
+    int unsigned apb_outcomes [APB_OUTCOMES];
+
+    // Core reset as the APB slave sees it
+    logic [1:0]  core_sync;
+    logic        core_reset_mirror;
+    logic [1:0]  core_seen_pipe;
+    bit          core_seen;
+    bit          core_seen_rise;
+    bit          core_seen_previous;
 
     // Previous sample
     bit          previous_cpl_valid;
@@ -268,9 +301,19 @@ module rfa_ref_model (
         apb_release_edge = 0;
         apb_release_seen = 0;
         transfer_through_reset = 0;
-        transfer_waits = 0;
         transfer_active = 0;
+        transfer_start_edge = 0;
+        transfer_seen_at_start = 0;
+        transfer_seen_after_start = 0;
+        transfer_reset_edge = 0;
+        transfer_saw_clear = 0;
         apb_transfers = 0;
+        for (int k = 0; k < APB_OUTCOMES; k++) begin
+            apb_outcomes[k] = 0;
+        end
+        core_seen = 0;
+        core_seen_rise = 0;
+        core_seen_previous = 0;
         previous_cpl_valid = 0;
         previous_cpl_ready = 0;
         previous_cpl_payload = '0;
@@ -278,6 +321,16 @@ module rfa_ref_model (
         previous_inval_ready = '0;
         previous_inval_addr = '0;
         clear_core_state();
+    end
+
+    // Follow the core reset through its synchronizer and reset register, then through the slave's synchronizer
+    always @(posedge clk) begin
+        core_sync <= {core_sync[0], rst_n};
+        core_reset_mirror <= !core_sync[1];
+    end
+
+    always @(posedge pclk) begin
+        core_seen_pipe <= {core_seen_pipe[0], core_reset_mirror};
     end
 
     // Report a mismatch and end the run
@@ -969,10 +1022,13 @@ module rfa_ref_model (
                 in_reset = 1;
                 reset_edge0 = edge_now;
                 release_seen = 0;
-                core_resets.push_back('{start_time: $realtime, end_time: 0.0, ended: 0});
             end
             if (edge_now >= reset_edge0 + RESET_ASSERT_EDGES) begin
                 if (edge_now == reset_edge0 + RESET_ASSERT_EDGES) begin
+                    if (transfer_active) begin
+                        transfer_view = capture_view();
+                        transfer_saw_clear = 1;
+                    end
                     clear_core_state();
                     started = 1;
                 end
@@ -984,10 +1040,6 @@ module rfa_ref_model (
             in_reset = 0;
             release_edge = edge_now;
             release_seen = 1;
-            if (core_resets.size() > 0) begin
-                core_resets[core_resets.size() - 1].end_time = $realtime + RESET_RELEASE_EDGES * 1.2;
-                core_resets[core_resets.size() - 1].ended = 1;
-            end
         end
         if (!started) begin
             save_previous();
@@ -1174,7 +1226,7 @@ module rfa_ref_model (
     function automatic void accumulate_status();
         int hold_low;
         int hold_high;
-        if (!transfer_active) begin
+        if (!transfer_active || transfer_saw_clear) begin
             return;
         end
         status_online[fn_online] = 1;
@@ -1246,33 +1298,16 @@ module rfa_ref_model (
         return allowed;
     endfunction
 
-    // Classify a transfer against the core resets (0 clean, 1 in reset, 2 reset arrives, 3 reset ends)
-    function automatic int core_reset_overlap(input real start_time, input real end_time);
-        int verdict;
-        verdict = 0;
-        for (int j = 0; j < core_resets.size(); j++) begin
-            real reset_start;
-            real reset_end;
-            reset_start = core_resets[j].start_time;
-            reset_end = core_resets[j].ended ? core_resets[j].end_time : 1.0e30;
-            if (start_time >= reset_start + CROSSING_MARGIN_NS && end_time <= reset_end) begin
-                return 1;
-            end
-            if (end_time >= reset_start - 2.0 && start_time < reset_start + CROSSING_MARGIN_NS) begin
-                verdict = 2;
-            end else if (end_time > reset_end && start_time <= reset_end + CROSSING_MARGIN_NS) begin
-                verdict = 3;
-            end
-        end
-        return verdict;
-    endfunction
-
     function automatic int register_number(input logic [11:0] addr);
         return int'(addr[11:2]);
     endfunction
 
     // Observe the APB port at one pclk edge
     function automatic void observe_apb(input int unsigned apb_edge);
+        apb_edge_now = apb_edge;
+        core_seen = core_seen_pipe[1];
+        core_seen_rise = core_seen && !core_seen_previous;
+        core_seen_previous = core_seen;
         if (!presetn) begin
             if (!apb_in_reset) begin
                 apb_in_reset = 1;
@@ -1305,6 +1340,18 @@ module rfa_ref_model (
             fail("apb_pslverr is high without apb_pready");
         end
 
+        // A transfer held through the APB reset starts at edge Q + 3
+        if (transfer_active && transfer_through_reset && apb_edge == apb_release_edge + PRESET_RELEASE_EDGES) begin
+            mark_start(apb_edge);
+            apb_outcomes[APB_HELD]++;
+        end
+        if (transfer_active && apb_edge == transfer_start_edge + 1) begin
+            transfer_seen_after_start = core_seen;
+        end
+        if (transfer_active && apb_edge > transfer_start_edge && core_seen_rise && transfer_reset_edge == 0) begin
+            transfer_reset_edge = apb_edge;
+        end
+
         // At edges 0 to 2 of an APB reset the slave can still finish a transfer that the master dropped
         if (apb_in_reset && apb_pready && !(apb_psel && apb_penable)) begin
             return;
@@ -1326,8 +1373,6 @@ module rfa_ref_model (
             end
             if (apb_pready) begin
                 finish_transfer();
-            end else begin
-                transfer_waits++;
             end
         end else if (transfer_active) begin
             abort_transfer();
@@ -1357,16 +1402,24 @@ module rfa_ref_model (
         end
     endfunction
 
+    // The slave starts the access at this edge, and the core can perform it only from here on
+    function automatic void mark_start(input int unsigned apb_edge);
+        transfer_start_edge = apb_edge;
+        transfer_seen_at_start = core_seen;
+        transfer_seen_after_start = 0;
+        transfer_reset_edge = 0;
+        transfer_saw_clear = 0;
+    endfunction
+
     function automatic void start_transfer();
         int          number;
         logic [39:0] next_seed;
         transfer_active = 1;
         transfer_through_reset = 0;
-        transfer_waits = 0;
         transfer_write = apb_pwrite;
         transfer_addr = apb_paddr;
         transfer_wdata = apb_pwdata;
-        transfer_start_time = $realtime;
+        mark_start(apb_edge_now);
         for (int k = 0; k < 6; k++) begin
             transfer_count_start[k] = count_min[k];
             transfer_slop_start[k] = count_slop[k];
@@ -1434,6 +1487,7 @@ module rfa_ref_model (
     endfunction
 
     function automatic void abort_transfer();
+        apb_outcomes[APB_DROPPED]++;
         if (transfer_write && started) begin
             write_unknown();
         end
@@ -1445,13 +1499,22 @@ module rfa_ref_model (
     endfunction
 
     function automatic void finish_transfer();
-        int          number;
-        int          overlap;
-        logic [31:0] data;
-        bit          expect_slverr;
-        bit          mapped;
-        bit          status_write;
+        int             number;
+        int             waits;
+        logic [31:0]    data;
+        bit             expect_slverr;
+        bit             mapped;
+        bit             status_write;
+        bit             in_window;
+        bit             last_edge;
+        bit             reset_waiting;
+        register_view_t view;
+        string          direction;
         transfer_active = 0;
+        direction = "read";
+        if (transfer_write) begin
+            direction = "write";
+        end
         apb_transfers++;
         accumulate_status();
         number = register_number(transfer_addr);
@@ -1462,38 +1525,51 @@ module rfa_ref_model (
             seed_alt_valid = 0;
             return;
         end
-        overlap = core_reset_overlap(transfer_start_time, $realtime);
+        waits = int'(apb_edge_now - transfer_start_edge) - 1;
+        in_window = transfer_seen_at_start && transfer_seen_after_start;
+        last_edge = transfer_seen_at_start && !transfer_seen_after_start;
+        reset_waiting = !in_window && transfer_reset_edge != 0 && transfer_reset_edge < apb_edge_now;
 
-        // Wait states
-        if (!transfer_through_reset) begin
-            if (overlap == 0 && (transfer_waits < WAIT_MIN || transfer_waits > WAIT_MAX)) begin
-                fail($sformatf("APB access to %h took %0d wait states, expected %0d to %0d", transfer_addr, transfer_waits, WAIT_MIN, WAIT_MAX));
+        // Started while the slave sees the core in reset
+        if (in_window) begin
+            apb_outcomes[APB_IN_WINDOW]++;
+            if (!apb_pslverr || waits != 1) begin
+                fail($sformatf("APB %s of %h started at pclk edge %0d in the core reset window ends with pslverr %b after %0d wait states, expected 1 and 1",
+                               direction, transfer_addr, transfer_start_edge, apb_pslverr, waits));
             end
-            if (overlap == 1 && transfer_waits != 1) begin
-                fail($sformatf("APB access to %h during core reset took %0d wait states, expected 1", transfer_addr, transfer_waits));
-            end
-            if (transfer_waits > WAIT_MAX) begin
-                fail($sformatf("APB access to %h took %0d wait states", transfer_addr, transfer_waits));
-            end
-        end
-
-        // Result
-        expect_slverr = !mapped || status_write;
-        if (overlap == 1) begin
-            expect_slverr = 1;
-        end
-        if ((overlap == 2 || overlap == 3) && mapped && !status_write) begin
-            if (transfer_write && !apb_pslverr && overlap == 3) begin
-                apply_write(number);
-            end else if (transfer_write) begin
-                settle_failed_write();
-            end else if (!apb_pslverr && overlap == 3) begin
-                check_read(number, data);
-            end
+            settle_failed_write();
             return;
         end
+
+        // Still waiting when the slave sees the core enter reset
+        if (reset_waiting) begin
+            apb_outcomes[APB_RESET_WAITING]++;
+            if (!apb_pslverr || apb_edge_now != transfer_reset_edge + 1 || waits < WAIT_ERROR_MIN || waits > WAIT_ERROR_MAX) begin
+                fail($sformatf("APB %s of %h waiting when the slave saw the core reset at pclk edge %0d ends at edge %0d with pslverr %b after %0d wait states, expected pslverr at edge %0d",
+                               direction, transfer_addr, transfer_reset_edge, apb_edge_now, apb_pslverr, waits, transfer_reset_edge + 1));
+            end
+            settle_failed_write();
+            return;
+        end
+
+        // Served normally, also when the core performed it just before its reset
+        if (transfer_saw_clear) begin
+            apb_outcomes[APB_PERFORMED]++;
+        end else if (last_edge) begin
+            apb_outcomes[APB_LAST_EDGE]++;
+        end else begin
+            apb_outcomes[APB_NORMAL]++;
+        end
+        if (last_edge && (waits < WAIT_LAST_MIN || waits > WAIT_LAST_MAX)) begin
+            fail($sformatf("APB access to %h started at the last pclk edge of the core reset window took %0d wait states, expected %0d to %0d",
+                           transfer_addr, waits, WAIT_LAST_MIN, WAIT_LAST_MAX));
+        end
+        if (!last_edge && (waits < WAIT_MIN || waits > WAIT_MAX)) begin
+            fail($sformatf("APB access to %h took %0d wait states, expected %0d to %0d", transfer_addr, waits, WAIT_MIN, WAIT_MAX));
+        end
+        expect_slverr = !mapped || status_write;
         if (apb_pslverr != expect_slverr) begin
-            fail($sformatf("APB %s of %h ends with pslverr %b, expected %b", transfer_write ? "write" : "read", transfer_addr, apb_pslverr, expect_slverr));
+            fail($sformatf("APB %s of %h ends with pslverr %b, expected %b", direction, transfer_addr, apb_pslverr, expect_slverr));
         end
         if (apb_pslverr) begin
             if (transfer_write) begin
@@ -1501,11 +1577,38 @@ module rfa_ref_model (
             end
             return;
         end
+
+        // A write performed before a core reset is cleared by it, and a read returns the value before it
+        if (transfer_saw_clear) begin
+            if (!transfer_write) begin
+                check_read(number, data, transfer_view, 0, " before the core reset");
+            end
+            return;
+        end
         if (transfer_write) begin
             apply_write(number);
         end else begin
-            check_read(number, data);
+            view = capture_view();
+            check_read(number, data, view, 1, "");
         end
+    endfunction
+
+    // Register values that a read can return, with the counters as a range
+    function automatic register_view_t capture_view();
+        register_view_t view;
+        view.filter_enable = filter_enable;
+        view.filter_uncertain = filter_uncertain;
+        view.count_enable = count_enable;
+        view.count_uncertain = count_uncertain;
+        view.seed = seed;
+        view.seed_alt_valid = seed_alt_valid;
+        view.seed_unknown = seed_unknown;
+        view.reg_unknown = reg_unknown;
+        for (int k = 0; k < 6; k++) begin
+            view.count_high[k] = count_min[k] + count_slop[k] + pending_possible(k);
+            view.count_free[k] = count_slop[k] >= 32'h4000_0000;
+        end
+        return view;
     endfunction
 
     // A write that failed leaves the old values
@@ -1574,27 +1677,27 @@ module rfa_ref_model (
         endcase
     endfunction
 
-    function automatic void check_read(input int number, input logic [31:0] data);
-        if (number < REG_COUNT && reg_unknown[number]) begin
+    function automatic void check_read(input int number, input logic [31:0] data, input register_view_t view, input bit learn, input string when);
+        if (number < REG_COUNT && view.reg_unknown[number]) begin
             return;
         end
         case (number)
             REG_CTRL: begin
-                if (!filter_uncertain && !count_uncertain && data != {30'b0, count_enable, filter_enable}) begin
-                    fail($sformatf("CTRL reads %h, expected %h", data, {30'b0, count_enable, filter_enable}));
+                if (!view.filter_uncertain && !view.count_uncertain && data != {30'b0, view.count_enable, view.filter_enable}) begin
+                    fail($sformatf("CTRL reads %h, expected %h%s", data, {30'b0, view.count_enable, view.filter_enable}, when));
                 end
             end
             REG_STATUS: begin
-                check_status(data);
+                check_status(data, learn);
             end
             REG_SEED_LO: begin
-                if (!seed_unknown && !seed_alt_valid && data != seed[31:0]) begin
-                    fail($sformatf("SEED_LO reads %h, expected %h", data, seed[31:0]));
+                if (!view.seed_unknown && !view.seed_alt_valid && data != view.seed[31:0]) begin
+                    fail($sformatf("SEED_LO reads %h, expected %h%s", data, view.seed[31:0], when));
                 end
             end
             REG_SEED_HI: begin
-                if (!seed_unknown && !seed_alt_valid && data != {24'b0, seed[39:32]}) begin
-                    fail($sformatf("SEED_HI reads %h, expected %h", data, {24'b0, seed[39:32]}));
+                if (!view.seed_unknown && !view.seed_alt_valid && data != {24'b0, view.seed[39:32]}) begin
+                    fail($sformatf("SEED_HI reads %h, expected %h%s", data, {24'b0, view.seed[39:32]}, when));
                 end
             end
             default: begin
@@ -1603,18 +1706,18 @@ module rfa_ref_model (
                 int unsigned high;
                 k = number - REG_COUNT0;
                 low = transfer_count_start[k];
-                high = count_min[k] + count_slop[k] + pending_possible(k);
-                if (count_slop[k] >= 32'h4000_0000) begin
+                high = view.count_high[k];
+                if (view.count_free[k]) begin
                     return;
                 end
                 if ((data - low) > (high - low)) begin
-                    fail($sformatf("counter at %h reads %0d, expected %0d to %0d", transfer_addr, data, low, high));
+                    fail($sformatf("counter at %h reads %0d, expected %0d to %0d%s", transfer_addr, data, low, high, when));
                 end
             end
         endcase
     endfunction
 
-    function automatic void check_status(input logic [31:0] data);
+    function automatic void check_status(input logic [31:0] data, input bit learn);
         int state;
         int hold;
         if (data[7] || data[31:14] != 0) begin
@@ -1639,7 +1742,7 @@ module rfa_ref_model (
         end
 
         // Learn the end of a sweep from the state field
-        if (state == STATE_IDLE && !flush_outstanding && !acq_outstanding && !walk_active) begin
+        if (learn && state == STATE_IDLE && !flush_outstanding && !acq_outstanding && !walk_active) begin
             for (int e = 0; e < 2; e++) begin
                 if (sweeping[e] && sweep_timed[e]) begin
                     end_sweep(e[0]);
@@ -1712,6 +1815,12 @@ module rfa_ref_model (
 
     function automatic int releases_open();
         return releases_outstanding;
+    endfunction
+
+    function automatic void report_apb();
+        $display("APB outcomes: %0d normal, %0d performed before a core reset, %0d started at edge F + 1, %0d started at P + 2 to F, %0d waiting at P + 2, %0d held through an APB reset, %0d dropped",
+                 apb_outcomes[APB_NORMAL], apb_outcomes[APB_PERFORMED], apb_outcomes[APB_LAST_EDGE], apb_outcomes[APB_IN_WINDOW],
+                 apb_outcomes[APB_RESET_WAITING], apb_outcomes[APB_HELD], apb_outcomes[APB_DROPPED]);
     endfunction
 
     // Lookups left that must still hit

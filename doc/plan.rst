@@ -533,8 +533,13 @@ M1, M2, M4 and M8 or M9, and 17.2 (V1 to V3), 11.8 (V4, V5), 8.2 (V6, V7) and
 the 12 stacks of a crossing 3.9 ohm. The M8 straps of one net give 0.144 um of
 metal per 0.54 um of height, 1.5 ohm per square across the mesh, close to
 the 1.35 of 1.6 um straps on a 5.4 um pitch. An M8 strap over a macro stops
-0.05 um short of a stack pad of the other net, and a strap piece that crosses
-no whole M9 strap of its net is left out, because it would join nothing.
+0.05 um short of a stack pad of the other net, or of one of its own net that
+it covers only in part, and a strap piece that crosses no whole M9 strap of
+its net is left out, because it would join nothing. A V8 array is left out
+where its cuts would stand closer than the cut spacing to cuts already there.
+The macro stacks are built split, with a pad of their own on M5 to M7 for
+each cut, and their V5 pads are no wider than the column's M5 and M6 pads,
+because a wider pad across them makes a bend that the deck rejects.
 
 Sign-off draws the macros' Liberty power at the workload's activity plus the
 figures of the requirements, about 6 mW for each register file (4.8 mW of it

@@ -35,53 +35,88 @@ pdngen
 
 # Fill in the V5 cuts of the split arrays
 # pdngen splits V4, V6 and V7 into single cuts but keeps one V5 per array, at the array's centre, so
-# the columns would end at M5. Each column gets a copy of that V5, and a centre V5 that falls between
-# two columns joins nothing and is removed.
+# the columns would end at M5. Each column gets a V5 whose pads are no larger than the column's own
+# M5 and M6 pads, because a wider pad crossing them makes a bend. A centre V5 that falls between two
+# columns joins nothing, so it is removed with the pad pieces that pdngen drew for it.
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
+set column_via [odb::dbVia_create $block rfa_split_v5]
+set params [odb::dbViaParams]
+$params setBottomLayer $m5
+$params setCutLayer [$tech findLayer V5]
+$params setTopLayer $m6
+$params setXCutSize [expr {round(0.024 * $dbu)}]
+$params setYCutSize [expr {round(0.032 * $dbu)}]
+$params setXCutSpacing [expr {round(0.033 * $dbu)}]
+$params setYCutSpacing [expr {round(0.033 * $dbu)}]
+$params setXBottomEnclosure 0
+$params setYBottomEnclosure [expr {round(0.026 * $dbu)}]
+$params setXTopEnclosure [expr {round(0.023 * $dbu)}]
+$params setYTopEnclosure 0
+$params setNumCutRows 1
+$params setNumCutCols 1
+$column_via setViaParams $params
 set added 0
 set removed 0
 foreach net {VDD VSS} {
     set v5_boxes {}
-    set v5_via ""
     set v6_sites {}
+    set pad_pieces {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+            if {![$box isVia]} {
+                if {[$box getTechLayer] in [list $m5 $m6]} { lappend pad_pieces [list $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+                continue
+            }
+            if {[set via [$box getBlockVia]] eq "NULL"} continue
             set bottom [$via getBottomLayer]
             if {$bottom eq $m5} {
                 lappend v5_boxes [list $swire $box [$box getViaXY]]
-                if {$v5_via eq "" && [[$via getViaParams] getNumCutCols] == 1} { set v5_via $via }
             } elseif {$bottom eq $m6} {
                 dict set v6_sites [$box getViaXY] $swire
             }
         }
     }
-    if {$v5_via eq ""} { error "pdn: no V5 of a split array found on $net" }
     set v5_sites {}
+    set orphans {}
     foreach item $v5_boxes {
         lassign $item swire box xy
         if {[dict exists $v6_sites $xy]} {
             dict set v5_sites $xy 1
         } else {
+            dict lappend orphans [lindex $xy 0] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             odb::dbSBox_destroy $box
             incr removed
+        }
+    }
+    foreach piece $pad_pieces {
+        lassign $piece box x0 y0 x1 y1
+        set centre [expr {($x0 + $x1) / 2}]
+        if {![dict exists $orphans $centre]} continue
+        foreach orphan [dict get $orphans $centre] {
+            lassign $orphan ox0 oy0 ox1 oy1
+            if {$x0 >= $ox0 && $x1 <= $ox1 && $y0 >= $oy0 && $y1 <= $oy1} {
+                odb::dbSBox_destroy $box
+                break
+            }
         }
     }
     dict for {xy swire} $v6_sites {
         if {[dict exists $v5_sites $xy]} continue
         lassign $xy x y
-        odb::dbSBox_create $swire $v5_via $x $y STRIPE
+        odb::dbSBox_create $swire $column_via $x $y STRIPE
         incr added
     }
 }
 puts "pdn: added $added V5 cuts to split arrays and removed $removed"
 
 # Lay an M8 strap over every rail position across the whole core
-# The straps run on over the macros, so that the mesh is as dense there as over the rows. A strap
-# stops short of a macro's stack of the other net, and the straps beside one carry its current on.
-set dbu [$block getDbUnitsPerMicron]
+# pdngen stacks parallel shapes only where they have one width, and an M8 strap in its grid stops the
+# rails' stacks to M9 (PDN-0179), so the straps are laid here. They run on over the macros, so that
+# the mesh is as dense there as over the rows. A strap stops short of a macro's stack of the other
+# net, and the straps beside one carry its current on.
 set m2 [$tech findLayer M2]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
@@ -107,6 +142,8 @@ foreach net {VDD VSS} {
                     lappend pads($net) [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
                         [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
                 }
+            } elseif {[$box getTechLayer] eq $m8} {
+                lappend pads($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             } elseif {[$box getTechLayer] eq $m2 && [$box getWireShapeType] eq "FOLLOWPIN"} {
                 dict set rail_y($net) [expr {([$box yMin] + [$box yMax]) / 2}] 1
             } elseif {[$box getTechLayer] eq $m9} {
@@ -116,8 +153,10 @@ foreach net {VDD VSS} {
     }
 }
 
-# Keep each strap clear of the other net's pads
-# A piece that spans no whole M9 strap of its net would join nothing, so it is left out.
+# Keep each strap clear of the pads that it does not cover
+# A pad of the other net, or one of the same net that the strap covers only in part, would stand too
+# close or leave a step. A piece that spans no whole M9 strap of its net would join nothing, so it
+# is left out.
 proc crosses_strap {x0 x1 straps width} {
     foreach strap $straps {
         lassign $strap s0 s1
@@ -131,13 +170,14 @@ foreach net {VDD VSS} other {VSS VDD} {
     set pitch [expr {[lindex $ys 1] - $first_y}]
     if {[lindex $ys end] - $first_y != $pitch * ([llength $ys] - 1)} { error "pdn: the $net rails are not evenly spaced" }
     set gaps {}
-    foreach pad $pads($other) {
+    foreach pad [concat $pads($other) $pads($net)] owner [concat [lrepeat [llength $pads($other)] $other] [lrepeat [llength $pads($net)] $net]] {
         lassign $pad x0 y0 x1 y1
         set low [expr {int(ceil(double($y0 - $half_strap - $clearance - $first_y) / $pitch))}]
         set high [expr {int(floor(double($y1 + $half_strap + $clearance - $first_y) / $pitch))}]
         for {set k [expr {max($low, 0)}]} {$k <= min($high, [llength $ys] - 1)} {incr k} {
             set y [expr {$first_y + $k * $pitch}]
             if {$y + $half_strap + $clearance <= $y0 || $y - $half_strap - $clearance >= $y1} continue
+            if {$owner eq $net && $y0 >= $y - $half_strap && $y1 <= $y + $half_strap} continue
             dict lappend gaps $y [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
         }
     }
@@ -156,13 +196,13 @@ foreach net {VDD VSS} other {VSS VDD} {
         lassign $piece x0 y x1
         odb::dbSBox_create $swire_of($net) $m8 $x0 [expr {$y - $half_strap}] $x1 [expr {$y + $half_strap}] STRIPE
     }
-    puts "pdn: laid [llength $pieces($net)] M8 strap pieces on $net round [llength $pads($other)] pads of $other"
+    puts "pdn: laid [llength $pieces($net)] M8 strap pieces on $net"
 }
 
 # Join the straps to every M9 strap of their net with a full V8 array
 # A rail stack ends in one V8 cut under the M9 strap, which is replaced by the array that pdngen
-# built for the macros. A strap over a macro gets its own array unless a macro stack's cuts stand
-# within reach of it.
+# built for the macros. A strap over a macro gets its own array. Either is left out where its cuts
+# would stand closer than the cut spacing to cuts that are already there.
 set array_via ""
 foreach via [$block getVias] {
     if {[[$via getBottomLayer] getName] ne "M8" || ![$via hasParams]} continue
@@ -173,25 +213,61 @@ foreach via [$block getVias] {
     }
 }
 if {$array_via eq ""} { error "pdn: no V8 array under a full M9 strap found" }
-set reach [expr {round(0.15 * $dbu)}]
+set v8 [$tech findLayer V8]
+proc cut_extent {via layer} {
+    set extent {}
+    foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne $layer} continue
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$extent eq ""} { set extent $box; continue }
+        lassign $extent x0 y0 x1 y1
+        set extent [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
+            [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+    }
+    return $extent
+}
+proc cuts_clear {cuts x y extent space bucket skip} {
+    lassign $extent ex0 ey0 ex1 ey1
+    set x0 [expr {$x + $ex0 - $space}]
+    set y0 [expr {$y + $ey0 - $space}]
+    set x1 [expr {$x + $ex1 + $space}]
+    set y1 [expr {$y + $ey1 + $space}]
+    set row [expr {$y / $bucket}]
+    foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $cuts $key]} continue
+        foreach other [dict get $cuts $key] {
+            lassign $other ox0 oy0 ox1 oy1 id
+            if {$id eq $skip} continue
+            if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 && $oy0 < $y1} { return 0 }
+        }
+    }
+    return 1
+}
+set array_extent [cut_extent $array_via $v8]
+set cut_space [expr {round(0.06 * $dbu)}]
+set bucket [expr {round(0.27 * $dbu)}]
 foreach net {VDD VSS} {
     set widened 0
     set joined 0
-    set v8_y {}
+    set cuts {}
     set singles {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || [$via getBottomLayer] ne $m8} continue
             lassign [$box getViaXY] x y
-            dict lappend v8_y $x $y
+            lassign [cut_extent $via $v8] ex0 ey0 ex1 ey1
+            dict lappend cuts [expr {$y / $bucket}] [list [expr {$x + $ex0}] [expr {$y + $ey0}] [expr {$x + $ex1}] [expr {$y + $ey1}] $box]
             if {[[$via getViaParams] getNumCutCols] == 1 && [$box getDX] == $m9_dbu} { lappend singles [list $swire $box] }
         }
     }
     foreach item $singles {
         lassign $item swire box
         lassign [$box getViaXY] x y
+        if {![cuts_clear $cuts $x $y $array_extent $cut_space $bucket $box]} continue
         odb::dbSBox_destroy $box
-        odb::dbSBox_create $swire $array_via $x $y STRIPE
+        set new [odb::dbSBox_create $swire $array_via $x $y STRIPE]
+        lassign $array_extent ex0 ey0 ex1 ey1
+        dict lappend cuts [expr {$y / $bucket}] [list [expr {$x + $ex0}] [expr {$y + $ey0}] [expr {$x + $ex1}] [expr {$y + $ey1}] $new]
         incr widened
     }
     foreach piece $pieces($net) {
@@ -200,13 +276,10 @@ foreach net {VDD VSS} {
             lassign $strap s0 s1
             if {$s1 - $s0 != $m9_dbu || $s0 < $x0 || $s1 > $x1} continue
             set x [expr {($s0 + $s1) / 2}]
-            set near 0
-            if {[dict exists $v8_y $x]} {
-                foreach other [dict get $v8_y $x] { if {abs($other - $y) < $reach} { set near 1; break } }
-            }
-            if {$near} continue
-            odb::dbSBox_create $swire_of($net) $array_via $x $y STRIPE
-            dict lappend v8_y $x $y
+            if {![cuts_clear $cuts $x $y $array_extent $cut_space $bucket ""]} continue
+            set new [odb::dbSBox_create $swire_of($net) $array_via $x $y STRIPE]
+            lassign $array_extent ex0 ey0 ex1 ey1
+            dict lappend cuts [expr {$y / $bucket}] [list [expr {$x + $ex0}] [expr {$y + $ey0}] [expr {$x + $ex1}] [expr {$y + $ey1}] $new]
             incr joined
         }
     }

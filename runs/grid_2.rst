@@ -52,6 +52,10 @@ Trials
        other net's macro stacks, 12-cut V8 arrays at every M8 and M9 crossing of a net
      - 1.403% (9.82 mV, hold queue)
      - 1.397% (9.78 mV, top row)
+   * - F
+     - E with the DRC fixes below
+     - 1.476% (10.33 mV)
+     - 1.427% (9.99 mV)
 
 Trial A lost its drop in the strips beside the die edges that have no bump of one net: the VDD
 strip east of x = 165.6 um and the VSS strip west of x = 23 um, where the banks of the outer
@@ -63,12 +67,52 @@ crossing both. The current then had to come down the M9 straps from the rows nor
 column. Trial E runs the M8 straps on over the macros, so the mesh is continuous, and its sign-off
 ``ir`` passed on both rails with the ``grid`` check (7 of 7 items).
 
-Trial E went into the flow. ``make check-floorplan`` now fails on any supply shape on M1 to M7
+DRC of the grid
+---------------
+
+Before routing, the grid of trial E was streamed alone from the grid stage's database (taps and
+macros placed, no signal routing) as the flow streams a layout, and the flow's KLayout deck ran on
+its V3 to V9 rules over the whole die (15 min) and unchanged on five 20 um windows (a bank, two
+register-file windows, a channel and the core edge). Rules outside the sign-off's stock list fired
+on the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Trial E
+     - Trial F
+     - Cause in E
+   * - M5.AUX.3, M6.AUX.3 (bend)
+     - 284,488 and 306,000
+     - 0
+     - the filled-in V5 cuts had 46 x 54 nm pads across the columns' 24 nm M5 and 32 nm M6 pads
+   * - M6.S.2
+     - 43,024
+     - 0
+     - pad pieces that pdngen drew for the removed centre V5 of each array
+   * - V8.S.1-2, V8.W.1
+     - 6,629 and 4,168
+     - 0
+     - strap arrays next to macro arrays off the strap's centre, and next to partial rail stacks
+   * - M8.S.1, M8.L.1
+     - 1,628 and 2,040
+     - 0
+     - straps 16 nm from, or 2 nm past, pads of their own net that they covered only in part
+
+Trial F gives each column a V5 whose pads equal the column's own, removes the pieces of the centre
+V5 with it, keeps every new V8 array 60 nm from cuts already there, and cuts a strap round any pad
+that it covers only in part. The deck's V3 to V9 rules on its grid (12 min) report only the stock
+classes M8.W.2, M8.W.3, M8.W.4, M8.S.6, M8.S.7, M8.S.8, V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2.
+On clean-1's layout the sign-off ``ir`` read 1.476% on VDD (10.33 mV at the hold queue) and 1.427% on
+VSS (9.99 mV at a clock buffer in the top row), and ``grid`` passed its 7 items.
+
+Trial F went into the flow. ``make check-floorplan`` now fails on any supply shape on M1 to M7
 beyond the rails and pads of 0.2 um or less, and it printed
 ``check: FAIL supply_layers: over 5 supply shapes on M1 to M7 beyond the rails and via pads {M7
 41.253,106.93 28.6 um} ...`` on the placed database of release 1.0 and
 ``check: pass supply_layers: 0 supply shapes on M1 to M7 beyond the rails and via pads`` on the grid
-of trial E.
+of trial F.
 
 Not checked
 -----------

@@ -13,8 +13,9 @@ and the gap between stacked banks, read against the requirements alone. H1 to
 H3 come from a review of two later changes to the release side (the check over
 two cycles, and the slot fields in flops with 16 bits of the hold-queue word in
 use), read against the requirements and the changed plan alone; it worked 21
-cases without a fault besides these. Each fix is part of the design plan and the interface
-specification.
+cases without a fault besides these. J1 to J8 come from a review of the grid with power on M8 and
+M9 only, read against the requirements and the changed plan alone. Each fix is part of the design
+plan and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +226,11 @@ specification.
        grid keeps power on M7 (the links over the core, 5.9% of the M7
        area, and the register files' straps).
      - major
-     - None in this grid. An M8 strap runs along the rails and covers both
-       nets, so a rail must reach the mesh through M7 (F5). A grid of thin M8
-       straps over each rail would remove M7 power but was not tried.
-     - Listed as open in the README
+     - The grid of run grid-2: rails stack to every M9 strap of their net,
+       and M8 straps over every rail position, over the macros too, form the
+       mesh with the M9 straps (J rows).
+     - ``make check-floorplan`` item ``supply_layers``, which fails on the
+       1.0 grid and passes on the new one (run grid-2)
    * - G3
      - If the block sits under a die-level grid, the 2% is shared between
        the levels, and the bump map is an assumption of the block's.
@@ -320,3 +322,70 @@ specification.
      - The counting model checks that no first check reads the hold queue
        before its slot's snapshot is written, or in the cycle of that write
        (run model-2).
+   * - J1
+     - The plan gives only local drops (stack, rail, a hot cell, a register-file
+       crossing) and no total from the bumps through the mesh, and does not say
+       which macro powers the grid is sized for.
+     - critical
+     - The plan states the powers that sign-off draws (91.6 mW of macros
+       against the requirements' 35.2 mW) and sizes the grid for them. The
+       drop from the bumps is judged by the sign-off check ``ir``.
+     - Sign-off ``ir`` of run grid-2 on clean-1's layout (1.476% on VDD, 1.427%
+       on VSS) and of the rebuilt layout
+   * - J2
+     - The rail current was taken over 0.27 um of rows where a rail serves
+       0.54 um, and the M8 metal per net was given as 0.27 um per 0.54 um where
+       it is 0.144 um.
+     - major
+     - The plan gives 0.65 uA per um of rail, 3.2 uA and 0.24 mV per stack,
+       and 0.144 um of M8 per 0.54 um (1.5 ohm per square).
+     - No run. The figures are derivations.
+   * - J3
+     - The plan does not give the sheet and cut resistances, how the M1 and M2
+       rails are joined, or the geometry of the V8 arrays.
+     - major
+     - A table of the grid's parts and the sign-off resistances is in the
+       plan.
+     - Sign-off ``grid`` of run grid-2 (every pin and shape connected)
+   * - J4
+     - The bump array is an assumption of the block, and a strip beside one
+       edge of the die has no bump of one net.
+     - major
+     - The integration notes state the array relative to the outline. Trial A
+       of run grid-2 failed in exactly those strips, and the mesh now runs on
+       over the macros there.
+     - Sign-off ``ir`` of run grid-2. No run moved the array or left a site
+       out.
+   * - J5
+     - The bumps are ideal sources, so the die's grid, the bumps and the
+       package are outside the 2%, and the share for the levels above is not
+       stated.
+     - major
+     - The integration notes give the block's drop and the share left for
+       the levels above within 2%.
+     - Integration notes (figures of the rebuilt layout)
+   * - J6
+     - The register files draw the most current from the smallest area, and a
+       pin of the hold queue may reach only one or two crossings, so its M4
+       pin carries the current for up to 5 um. Current density is not
+       judged.
+     - major
+     - None. The hold queue is the worst point of the VDD drop (10.33 mV
+       against 14 mV). Current density is not a target of the requirements,
+       and sign-off does not judge it.
+     - Sign-off ``ir`` of run grid-2
+   * - J7
+     - Macro stacks land at pin positions that differ from the M8 strap
+       pitch, so straps and V8 arrays can end too close to them.
+     - major
+     - Straps stop 0.05 um short of any pad that they do not cover, and a new
+       V8 array keeps 60 nm from cuts already there (trial F of run grid-2).
+     - The flow's KLayout deck on the grid alone (run grid-2), and sign-off
+       ``drc`` of the rebuilt layout
+   * - J8
+     - The stacks close tracks near every rail and, over the macros, walls of
+       stacks under the M9 straps close M5 and M7.
+     - major
+     - None. The global router counts the blocked tracks.
+     - Global route of the rebuild (run grid-2): M5 capacity 5.2% below the
+       1.0 grid's, M6 2.0% and M7 1.3%, and no overflow

@@ -114,6 +114,51 @@ beyond the rails and pads of 0.2 um or less, and it printed
 ``check: pass supply_layers: 0 supply shapes on M1 to M7 beyond the rails and via pads`` on the grid
 of trial F.
 
+Blocked tracks at global route
+------------------------------
+
+The rebuild with grid F (frozen RTL, same floorplan and flow settings as clean-1) reached global
+route with no overflow. The global router's capacity after blockages and layer adjustments, against
+clean-1's with the 1.0 grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - 1.0 grid (clean-1)
+     - Grid F
+     - Change
+     - Usage with grid F
+   * - M3
+     - 565,320
+     - 565,108
+     - -0.04%
+     - 52.5%
+   * - M4
+     - 617,512
+     - 616,460
+     - -0.17%
+     - 34.3%
+   * - M5
+     - 752,958
+     - 713,733
+     - -5.2%
+     - 28.9%
+   * - M6
+     - 724,852
+     - 710,014
+     - -2.0%
+     - 9.9%
+   * - M7
+     - 667,405
+     - 658,866
+     - -1.3%
+     - 4.7%
+
+The M7 links are gone, but the walls of macro stacks under the M9 straps close more of M5 and M7 over
+the banks than the links did. The global route kept +11.5 ps of setup at SS and +11.0 ps of hold at
+FF, against +12.4 and +14.1 ps in clean-1, for 678,774 um of wire against 679,212.
+
 Not checked
 -----------
 

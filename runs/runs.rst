@@ -260,3 +260,36 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,476 (+11,806 macros)
      - `release_1.rst`
+   * - grid-2
+     - cbbf644 / 14d0cc1, grid trials on copies of clean-1's routed database
+     - sign-off ``ir`` and ``grid``: trial A 10.653% and 11.883%, trial F 1.476% on VDD and 1.427% on VSS;
+       the rebuild's global route with grid F
+     - +11.5 (global route)
+     - 0
+     - +11.0 (fast, global route)
+     - 0
+     - deck on the grid alone: stock classes only
+     -
+     - `grid_2.rst`
+   * - model-2
+     - cbbf644 (models and cases of the repository)
+     - both Murphi models, no error found (6,940,286 and 2,171,612 states); 14 of 16 cases show their
+       error, C6 and C7 listed misses
+     -
+     -
+     -
+     -
+     -
+     -
+     - `model_2.rst`
+   * - bench-2
+     - cbbf644 (bench of the repository)
+     - sign-off bench, coverage and mutants: 12 runs pass, lines 99.7%, branches 99.7%, mutants 30 of 30
+       and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_2.rst`

@@ -10,15 +10,15 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 
 ## Targets and results
 
-The figures come from the frozen RTL (commit cbbf644) and the full run of the sign-off command with
-`--record` on the layout that `make signoff` rebuilt from a clean clone of commit b80872c (run
-record-1 on run clean-1's layout; the commits after b80872c change documents, records, the committed
-views, the pending list and scripts outside the stages), unless the table names another run. That
-run printed SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record (written by
-`--record`) do not apply. Timing
-through the SRAMs rests on their typical-only views with a 10% derate, and their power and the IR
-drop on those views and the assumed per-macro figures, so the figures marked (estimate) are
-estimates.
+The layout figures are those of release 1.0 (commit f053797): the frozen RTL (commit cbbf644) and
+the full run of the sign-off command with `--record` on the layout that `make signoff` rebuilt from
+a clean clone of commit b80872c (run record-1 on run clean-1's layout). That run printed SIGNOFF
+PASS: 29 checks passed, and frozen, antenna, levels, faults and record (written by `--record`) do
+not apply. The current commit has a new power grid (run grid-2), and its rebuilt layout has not
+been signed off yet, so rows that name grid-2, bench-2 or model-2 come from the current commit and
+the others from release 1.0. Timing through the SRAMs rests on their typical-only views with a 10%
+derate, and their power and the IR drop on those views and the assumed per-macro figures, so the
+figures marked (estimate) are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -27,26 +27,33 @@ estimates.
 | APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | record-1 |
 | Scan shift | 100 MHz | setup +504.6 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist (SCAN PASS) | record-1, clean-1 |
 | Slew and capacitance | 320 ps, 23.04 fF (Liberty) | worst 308.4 ps at SS, 18.2 fF at FF | record-1 |
-| Static IR drop | at most 2% per rail | 1.449% VDD, 1.219% VSS (estimate) | record-1 |
+| Static IR drop | at most 2% per rail | 1.449% VDD, 1.219% VSS with the 1.0 grid; 1.476% VDD, 1.427% VSS with the new grid on clean-1's layout (estimate) | record-1, grid-2 |
 | Routing | no violation | 0 violations, no open or short; drc, lvs and the GDS checks pass | record-1 |
 | Utilization | 56% | 55.8% at the floorplan, 56.6% placed, 59.3% in the final layout | clean-1, record-1 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | record-1 |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M1 to M7; power on M8 and M9 and also on M7 (rail links and register-file straps), open | review G2 |
+| Layers | signals M1 to M7, power M8 and M9 | new grid: signals on M1 to M7, supply wires only on M8 and M9 above the rails (`make check-floorplan`, item `supply_layers`); release 1.0 also had power on M7 | grid-2 |
 | SLVT share | at most 28% of cells | 12.6% of 61,186 cells in the final layout (`make check-floorplan`) | clean-1 |
 | Cells | about 50,000 (limit 100,000) | 50,394 after synthesis, 66,820 at global route, 45,924 counted by sign-off (buffers and ties aside) | clean-1, record-1 |
 | Power at TT on the workload | none given | 110.5 mW with the release side at its duty limit (estimate) | record-1 |
-| Lookup latency, every bank | at most 8 cycles | 7 cycles (bench `+test=latency`) | record-1 |
-| Sustained lookup rate | at least 3.6 per cycle | 3.973 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-1 |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | record-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-1 |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks | release-1 |
-| Rebuild and sign-off from a clean clone | one working session | 4 h 29 min (3 h 52 min rebuild, 28 min sign-off command, 9 min scripts); the command failed only rebuilt, electrical and record, whose committed views, pending rows and figures came from the layout before it | clean-1 |
+| Lookup latency, every bank | at most 8 cycles | 7 cycles (bench `+test=latency`) | bench-2 |
+| Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | bench-2 |
+| RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | bench-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | bench-2 |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on release 1.0 | release-1 |
+| Rebuild and sign-off from a clean clone | one working session | 4 h 29 min for release 1.0 (3 h 52 min rebuild, 28 min sign-off command, 9 min scripts); the command failed only rebuilt, electrical and record, whose committed views, pending rows and figures came from the layout before it | clean-1 |
 
 <img src="runs/clean_1.png" width="320" alt="routed layout">
 
-The picture is the final layout of run clean-1 after its ECO round (`make image-final`): the filter
-banks in a ring round the crossbar, the counting tables and hold queue at the west side of the
-centre.
+The picture is the final layout of run clean-1 (release 1.0) after its ECO round (`make
+image-final`): the filter banks in a ring round the crossbar, the counting tables and hold queue at
+the west side of the centre.
+
+## Releases
+
+| Release | Commit | What changed | Runs |
+|---|---|---|---|
+| 1.0 | f053797 | first signed-off layout from the frozen RTL | clean-1, record-1, release-1 |
+| 1.1 (in progress) | not made | power grid on M8 and M9 only, the APB reset checks and the H1 bench run, the counting model with the scanner, and the model cases as patches | grid-2, bench-2, model-2 |
 
 ## What is closed and what is open
 
@@ -54,50 +61,54 @@ The RTL is frozen at commit cbbf644, and the outline with it: core 185.490 x 185
 (34,457 um2), die 187.650 x 187.920 um (35,263 um2). A later RTL change needs a reason from a report,
 a review or a failing test.
 
-Closed: the specification and reference model, two Murphi models (run model-1), the full-size RTL,
-its self-checking testbench, coverage and mutants, the constraints for the modes `func` and `shift`,
-and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains, clock
-gates, clock trees and an ECO round on the routed database. `make signoff` rebuilt every result from
-a clean clone into an empty build folder in 3 h 52 min and ran the sign-off command and the project's
-scripts after it, 4 h 29 min in all (run clean-1). With the views of that rebuild committed, the
-full sign-off run with `--record` on its layout printed SIGNOFF PASS with `signoff/pending` empty (run
-record-1). The block is signed off on that run. The project's own scripts passed on the same
-netlist and database in run clean-1: `scripts/xcheck.sh` (XCHECK PASS), `scripts/check_views.sh`
+Closed: the specification and reference model, two Murphi models and their 16 cases (run model-2),
+the full-size RTL, its self-checking testbench with every APB transfer checked around the resets,
+coverage and mutants (run bench-2), the constraints for the modes `func` and `shift`, and the flow
+from synthesis to the routed, filled and streamed layout with scan flops, chains, clock gates, clock
+trees and an ECO round on the routed database. Release 1.0 is signed off: `make signoff` rebuilt
+every result from a clean clone of b80872c in 3 h 52 min and ran the sign-off command and the
+project's scripts after it (run clean-1), and with the views of that rebuild committed the full
+sign-off run with `--record` on its layout printed SIGNOFF PASS with `signoff/pending` empty (run
+record-1), as did `signoff run --release` (run release-1). The project's own scripts passed on the
+same netlist and database in run clean-1: `scripts/xcheck.sh` (XCHECK PASS), `scripts/check_views.sh`
 (VIEWS PASS, 82 ports at each corner), `scripts/handshake.sh` (HANDSHAKE PASS),
-`scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all
-passed). The hand-off views in `views/` come from clean-1's ECO round.
+`scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all passed).
+The hand-off views in `views/` come from clean-1's ECO round.
 
-Release 1.0 is the tag `v1.0`, on the commit that adds the record of run release-1:
-`signoff run --release` on clean-1's layout printed SIGNOFF PASS with 30 checks passed, record among
-them, and the same figures as record-1 (run release-1).
-
-The sign-off command itself, run inside clean-1's `make signoff`, printed SIGNOFF FAIL on rebuilt,
-electrical and record alone, because the clone's commit still held the views, the two slew rows of
-`signoff/pending` and the recorded figures of the layout before it. A `make signoff` from a clean clone
-of the current commit, which holds all three, has not been run.
+The power grid now has every supply wire above the rails on M8 or M9 (run grid-2), and
+`make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, as it did
+on the 1.0 grid. On clean-1's layout the new grid passes the sign-off checks `ir` (1.476% and
+1.427%) and `grid`, and the flow's KLayout deck on the grid alone reports only the classes that
+sign-off counts as stock. The rebuild with it reached global route with no overflow, +11.5 ps of
+setup and +11.0 ps of hold.
 
 Open:
 
-- Detailed routing takes 2 h 39 min, against about 90 minutes wanted. Leaving out AO221, OA33, AO32
-  and AO33 cut the first four passes from 153 to 115 minutes and the markers after pass 0 from 24,837
-  to 17,629, but pass 4 then spent 43 minutes on the last 90 markers, 64 of them M6 spacing (run
-  clean-1). Where the M6 markers lie has not been read.
-- Hold at FF is +6.4 ps, at an SRAM pin, after the 15 ps hold margin on the global route; the ECO
-  round changes only threshold voltages and inserts no hold buffer.
-- The power grid joins the rails to the M8/M9 mesh through M7 links, which take 5.9% of the M7 area
-  (7.1% with the register-file straps), while the specification puts power on M8 and M9 (review rows
-  F5 and G2). `make check-floorplan` accepts M7 power as a waiver and says so in its line.
-- Review row H1: the two-cycle release check has no model case and no bench run aimed at the rule
-  that a slot under check is neither held nor free.
+- Release 1.1 is not made. Its rebuilt layout has not been signed off, its views and figures are not
+  committed, and `make signoff` from a clean clone of its commit has not run. `views/`,
+  `runs/signoff.csv` and the picture are still release 1.0's, so on the current commit the sign-off
+  checks rebuilt and record compare with the 1.0 layout.
+- The sign-off check `ir` cannot judge a placed database ("extraction found no routed net"), so the
+  grid was judged on copies of clean-1's routed database instead (run grid-2).
+- Detailed routing took 2 h 39 min in clean-1, against about 90 minutes wanted. Where the last
+  markers of a pass lie has not been read for the new grid yet.
+- Hold at FF is +6.4 ps in release 1.0, at an SRAM pin, after the 15 ps hold margin on the global
+  route; the ECO round changes only threshold voltages and inserts no hold buffer. The new grid's
+  global route kept +11.0 ps.
+- Model cases C6 and C7 show no error with two release slots and stay listed misses (run model-2).
+- The bench run `+test=slot_check` reaches the three situations of review row H1, but only a probe
+  inside the RTL counted them, and it was not kept (run bench-2).
 - One control mutant survives (number 109 of the default draw, in the APB slave's request drop). It
   shortens the request pulse to one `pclk` period, which at the specified clocks changes only the wait
   states of a transfer that follows the previous one directly (3 instead of 4), within the specified 3
   to 6, so no port test can catch it (run mutant-1). `scripts/handshake.sh` binds a checker of the
-  four-phase handshake into the RTL and catches it (run handshake-1, with the bench of commit
-  f454ec7), but the sign-off bench may only use ports and the mutation check simulates a flattened
-  netlist, so it stays a survivor there.
-- The bench leaves every APB transfer within 50 ns of a reset unchecked, and checks the SEED_HI read
-  data only in `reset_apb`.
+  four-phase handshake into the RTL and catches it (run handshake-1), but the sign-off bench may only
+  use ports and the mutation check simulates a flattened netlist, so it stays a survivor there.
+- The bench does not catch an APB slave that leaves its reset one edge late, and no fault was run
+  against the rule that a write performed just before a core reset has no effect after it (run
+  bench-2).
+- Current density in the grid is not judged (review row J6), and no run moved the bump array or left
+  a site out (row J4).
 - The one-site cell padding is set in the placement stages only. The clock-tree, repair and
   global-route stages legalize their new cells, the hold buffers among them, without it.
 - The flow bounds `scan_en` into the APB domain with a `set_max_delay` in `flow/corners.tcl`, outside
@@ -136,7 +147,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make image-final` | picture of the ECO round's layout |
 | `make power-sources` | the bump feed points for the sign-off IR drop |
 | `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (about 4 h 20 min, run clean-1) |
-| `make model` | the two Murphi models (outside CI, about five minutes) |
+| `make model` | the two Murphi models and the 16 model cases of `tests/cases/` (outside CI, about 16 minutes, run model-2) |
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |
 | `make check-views` | holds the hand-off Liberty models to the block at each corner (`scripts/check_views.sh`) |
@@ -159,4 +170,5 @@ inputs changes.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`interface.rst`), the plan, the review table, integration notes and the floorplan rationale (`floorplan.rst`) |
+| `tests/` | the model cases, and the benches of the scan, four-state and handshake scripts |
 | `runs/` | the run table and records |

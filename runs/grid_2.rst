@@ -58,7 +58,7 @@ Trials
      - 1.427% (9.99 mV)
 
 Trial A lost its drop in the strips beside the die edges that have no bump of one net: the VDD
-strip east of x = 165.6 um and the VSS strip west of x = 23 um, where the banks of the outer
+strip east of x = 164.3 um and the VSS strip west of x = 23.3 um, where the banks of the outer
 columns sit. The scratch map of D read 2 to 5 mV in the middle of the die and 40 to 56 mV over the
 east bank column. Current flows across ``x = 168 um`` (beside the east bank column, y 94 to 137 um)
 on M8 in the 1.0 grid (6.65 mA) and not at all in D, since the M8 straps of the rows ended at the

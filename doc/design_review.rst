@@ -386,6 +386,8 @@ plan and the interface specification.
      - The stacks close tracks near every rail and, over the macros, walls of
        stacks under the M9 straps close M5 and M7.
      - major
-     - None. The global router counts the blocked tracks.
-     - Global route of the rebuild (run grid-2): M5 capacity 5.2% below the
-       1.0 grid's, M6 2.0% and M7 1.3%, and no overflow
+     - A bank crossing gets 6 stacks in place of 12, since the first
+       detailed-routing pass took 1.7 times the CPU time of the 1.0 grid
+       (run route-5).
+     - Global route of grid F (run grid-2): M5 capacity 5.2% below the 1.0
+       grid's, M6 2.0% and M7 1.3%, and no overflow. Grid H is not routed.

@@ -179,11 +179,11 @@ three straps of its own net.
 The static IR drop limit of the block is 2% per rail, measured from these
 sites. The grid has its supply wires on M8 and M9 only, and the block's pins
 are its M9 straps. With this grid on the layout of release 1.0, the block's
-own drop is 1.476% on VDD (at the hold queue) and 1.427% on VSS (at a clock
+own drop is 1.557% on VDD (at the hold queue) and 1.466% on VSS (at a clock
 buffer in the top row), at 110.5 mW (typical corner, workload run, estimate
-through the SRAMs, run grid-2). If you feed the block through a different bump
+through the SRAMs, trial H of run grid-2). If you feed the block through a different bump
 map or a grid of your own, your drop adds to the block's, and within a 2%
-budget the levels above have 0.52% on VDD and 0.57% on VSS left. The drop
+budget the levels above have 0.44% on VDD and 0.53% on VSS left. The drop
 depends on the sites. Each net has a strip beside one edge of the die without
 a site of its own (VDD east of x = 164.3 um, VSS west of x = 23.3 um), and
 those strips are fed across the M8 straps, so a map that leaves out a site

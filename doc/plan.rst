@@ -524,13 +524,15 @@ The grid therefore has these parts:
      - A 12-cut V8 array at every crossing of an M8 strap with an M9 strap of
        its net
    * - Macro stacks
-     - Under every crossing of an M4 supply pin with an M9 strap of its net:
-       12 stacks of one cut on each of V4 to V8, 0.114 um apart
+     - Under every crossing of an M4 supply pin with an M9 strap of its net,
+       stacks of one cut on each of V4 to V8: 12 at 0.114 um for a register
+       file, 6 at 0.228 um for a bank
 
 The sign-off resistances are 1.268, 0.832, 0.487 and 0.401 ohm per square on
 M1, M2, M4 and M8 or M9, and 17.2 (V1 to V3), 11.8 (V4, V5), 8.2 (V6, V7) and
-6.3 ohm (V8) per cut. A rail stack is then 75 ohm, a macro stack 46 ohm and
-the 12 stacks of a crossing 3.9 ohm. The M8 straps of one net give 0.144 um of
+6.3 ohm (V8) per cut. A rail stack is then 75 ohm, a macro stack 46 ohm,
+the 12 stacks of a register-file crossing 3.9 ohm and the 6 of a bank
+crossing 7.7 ohm. The M8 straps of one net give 0.144 um of
 metal per 0.54 um of height, 1.5 ohm per square across the mesh, close to
 the 1.35 of 1.6 um straps on a 5.4 um pitch. An M8 strap over a macro stops
 0.05 um short of a stack pad of the other net, or of one of its own net that
@@ -551,7 +553,7 @@ rail serves 0.54 um of rows. A rail stack then carries 3.2 uA and drops
 0.24 mV, and the rail between two stacks drops less than 0.06 mV. A cell that
 draws ten times the average, such as a clock buffer at a row end, sees about
 3 mV locally. A bank pin carries about 40 uA at each of its three crossings
-(0.16 mV). A pin of the hold queue carries 0.8 mA at one or two crossings,
+(0.31 mV). A pin of the hold queue carries 0.8 mA at one or two crossings,
 which gives up to 3.1 mV in the stacks and about 1.5 mV along the M4 pin, so
 the register files are the hottest part of the grid. The drop from the bumps
 through the mesh is not derived here. It is judged by the sign-off check
@@ -560,8 +562,13 @@ through the mesh is not derived here. It is judged by the sign-off check
 The stacks block track length on M3 to M7 only near the rails and the macro
 pins. A rail stack blocks one or two tracks on each of M3 to M7, and a track
 that passes near a rail meets a stack at every M9 strap of that rail's net,
-every 5.0 um. Over a macro, the 12 stacks of a crossing close M5 and M7 under
-that part of each M9 strap where a pin lies. The global router counts those
+every 5.0 um. Over a macro, the stacks of a crossing close M5 and M7 under that
+part of each M9 strap where a pin lies. Every stack pad is an obstacle that
+the detailed router works against, and with 12 stacks at each bank crossing
+its first pass took 1.7 times the CPU time of the 1.0 grid (run route-5), so a
+bank, which draws a fifth of a register file's current per pin, gets 6. With
+4 the bank pins carry less of the mesh's current, and the drop at the hold
+queue rose from 1.476% to 1.673% (run grid-2). The global router counts those
 blocked tracks in each of its cells, and run grid-2 compares its capacity
 with that of the 1.0 grid.
 

@@ -25,11 +25,15 @@ add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 1
 
 # Join the macros' M4 supply pins to the M9 straps that cross them
-# Split cuts give each cut of an array a small pad of its own on M5 to M7.
-set split_macro [list M5 $macro_cut_pitch M6 $macro_cut_pitch M7 $macro_cut_pitch]
-define_pdn_grid -name macro_grid -macro -cells $macro_masters -voltage_domains CORE \
-    -orient $macro_orientations -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macro_grid -layers {M4 M9} -cut_pitch $macro_cut_pitch -split_cuts $split_macro
+# Split cuts give each cut of an array a small pad of its own on M5 to M7. A bank draws a fifth of a
+# register file's current per pin, so its crossings get half the stacks, which leaves the
+# router fewer obstacles over the banks.
+foreach {grid pattern cut_pitch} [list bank_grid fakeram_* $bank_cut_pitch table_grid fakeregfile_* $table_cut_pitch] {
+    set split [list M5 $cut_pitch M6 $cut_pitch M7 $cut_pitch]
+    define_pdn_grid -name $grid -macro -cells [lsearch -all -inline -glob $macro_masters $pattern] \
+        -voltage_domains CORE -orient $macro_orientations -halo {1.0 1.0 1.0 1.0}
+    add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch $cut_pitch -split_cuts $split
+}
 
 pdngen
 

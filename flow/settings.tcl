@@ -47,7 +47,8 @@ set m9_width 1.4
 set m9_pitch 5.0
 set m9_offset 1.495
 set mesh_cut_pitch 0.114
-set macro_cut_pitch 0.114
+set bank_cut_pitch 0.228
+set table_cut_pitch 0.114
 set mesh_clearance 0.05
 set mesh_piece_minimum 0.3
 

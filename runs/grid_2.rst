@@ -56,6 +56,14 @@ Trials
      - E with the DRC fixes below
      - 1.476% (10.33 mV)
      - 1.427% (9.99 mV)
+   * - G
+     - F with 4 stacks at 0.342 um under a bank crossing
+     - 1.673% (11.7 mV, hold queue)
+     - 1.527% (10.7 mV)
+   * - H
+     - F with 6 stacks at 0.228 um under a bank crossing
+     - 1.557% (10.9 mV, hold queue)
+     - 1.466% (10.3 mV)
 
 Trial A lost its drop in the strips beside the die edges that have no bump of one net: the VDD
 strip east of x = 164.3 um and the VSS strip west of x = 23.3 um, where the banks of the outer
@@ -107,7 +115,14 @@ classes M8.W.2, M8.W.3, M8.W.4, M8.S.6, M8.S.7, M8.S.8, V4.M5.AUX.2, V5.M6.AUX.2
 On clean-1's layout the sign-off ``ir`` read 1.476% on VDD (10.33 mV at the hold queue) and 1.427% on
 VSS (9.99 mV at a clock buffer in the top row), and ``grid`` passed its 7 items.
 
-Trial F went into the flow. ``make check-floorplan`` now fails on any supply shape on M1 to M7
+Trial F went into the flow, and its rebuild reached detailed routing (run route-5). Its first pass
+took 1.7 times the router's CPU time of clean-1, and the reading of that run puts the cause in the
+12 single-cut stacks of every bank crossing. Trials G and H thin them out: the banks' M4 pins also
+carry part of the mesh's current, so fewer stacks raise the drop at the hold queue, and H keeps it
+0.14 points under the aim. The deck's V3 to V9 rules on the grids of G and H report only the stock
+classes (6 and 7 min), and ``supply_layers`` passes on H. Trial H is in the flow for the next
+rebuild; the ``grid`` check was not run on it, and the grid stage's own ``check_power_grid`` passed
+on both nets. ``make check-floorplan`` now fails on any supply shape on M1 to M7
 beyond the rails and pads of 0.2 um or less, and it printed
 ``check: FAIL supply_layers: over 5 supply shapes on M1 to M7 beyond the rails and via pads {M7
 41.253,106.93 28.6 um} ...`` on the placed database of release 1.0 and

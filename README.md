@@ -27,7 +27,7 @@ figures marked (estimate) are estimates.
 | APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | record-1 |
 | Scan shift | 100 MHz | setup +504.6 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist (SCAN PASS) | record-1, clean-1 |
 | Slew and capacitance | 320 ps, 23.04 fF (Liberty) | worst 308.4 ps at SS, 18.2 fF at FF | record-1 |
-| Static IR drop | at most 2% per rail | 1.449% VDD, 1.219% VSS with the 1.0 grid; 1.476% VDD, 1.427% VSS with the new grid on clean-1's layout (estimate) | record-1, grid-2 |
+| Static IR drop | at most 2% per rail | 1.449% VDD, 1.219% VSS with the 1.0 grid; 1.557% VDD, 1.466% VSS with the new grid on clean-1's layout (estimate) | record-1, grid-2 |
 | Routing | no violation | 0 violations, no open or short; drc, lvs and the GDS checks pass | record-1 |
 | Utilization | 56% | 55.8% at the floorplan, 56.6% placed, 59.3% in the final layout | clean-1, record-1 |
 | Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | record-1 |
@@ -77,10 +77,12 @@ The hand-off views in `views/` come from clean-1's ECO round.
 
 The power grid now has every supply wire above the rails on M8 or M9 (run grid-2), and
 `make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, as it did
-on the 1.0 grid. On clean-1's layout the new grid passes the sign-off checks `ir` (1.476% and
-1.427%) and `grid`, and the flow's KLayout deck on the grid alone reports only the classes that
-sign-off counts as stock. The rebuild with it reached global route with no overflow, +11.5 ps of
-setup and +11.0 ps of hold.
+on the 1.0 grid. On clean-1's layout the new grid passes the sign-off check `ir` (1.557% and 1.466%), and the flow's
+KLayout deck on the grid alone reports only the classes that sign-off counts as stock. A rebuild
+with its first form (12 stacks at every bank crossing) reached global route with no overflow, +11.5 ps
+of setup and +11.0 ps of hold, but its first detailed-routing pass took 1.7 times the router's CPU
+time of release 1.0 (run route-5), so the bank crossings now have 6 stacks. That form has not been
+routed.
 
 Open:
 
@@ -90,8 +92,10 @@ Open:
   checks rebuilt and record compare with the 1.0 layout.
 - The sign-off check `ir` cannot judge a placed database ("extraction found no routed net"), so the
   grid was judged on copies of clean-1's routed database instead (run grid-2).
-- Detailed routing took 2 h 39 min in clean-1, against about 90 minutes wanted. Where the last
-  markers of a pass lie has not been read for the new grid yet.
+- Detailed routing took 2 h 39 min in clean-1, against about 90 minutes wanted. The last 90 markers
+  of clean-1 (64 of them M6 spacing) lay in the middle of the crossbar (x 99.6 to 115.8 um), and 12
+  of the 64 were against the M7 links' stacks (run route-5). The router time of the current grid is
+  not known.
 - Hold at FF is +6.4 ps in release 1.0, at an SRAM pin, after the 15 ps hold margin on the global
   route; the ECO round changes only threshold voltages and inserts no hold buffer. The new grid's
   global route kept +11.0 ps.

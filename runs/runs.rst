@@ -293,3 +293,13 @@ beside this file give the cause and the fix.
      -
      -
      - `bench_2.rst`
+   * - route-5
+     - cbbf644 / fd1c6d9 to 29c20d1 (grid F)
+     - detailed routing, stopped after pass 1 (48.1 and 61.2 min, 18,015 and 2,628 markers)
+     - +11.5 (global route)
+     - 0
+     - +11.0 (fast, global route)
+     - 0
+     - not finished
+     -
+     - `route_5.rst`

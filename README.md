@@ -53,7 +53,7 @@ the west side of the centre.
 | Release | Commit | What changed | Runs |
 |---|---|---|---|
 | 1.0 | f053797 | first signed-off layout from the frozen RTL | clean-1, record-1, release-1 |
-| 1.1 (in progress) | not made | power grid on M8 and M9 only, the APB reset checks and the H1 bench run, the counting model with the scanner, and the model cases as patches | grid-2, bench-2, model-2 |
+| 1.1 (in progress) | not made | power grid on M8 and M9 only, the APB reset checks and the H1 bench run, the counting model with the scanner, and the model cases as patches | grid-2, route-5, bench-2, model-2 |
 
 ## What is closed and what is open
 

@@ -75,10 +75,10 @@ same netlist and database in run clean-1: `scripts/xcheck.sh` (XCHECK PASS), `sc
 `scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all passed).
 The hand-off views in `views/` come from clean-1's ECO round.
 
-The power grid now has every supply wire above the rails on M8 or M9 (run grid-2), and
-`make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, as it did
-on the 1.0 grid. On clean-1's layout the new grid passes the sign-off check `ir` (1.557% and 1.466%), and the flow's
-KLayout deck on the grid alone reports only the classes that sign-off counts as stock. A rebuild
+The power grid now has every supply wire above the rails on M8 or M9 (run grid-2). `make
+check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, and it fails on
+the 1.0 grid. On clean-1's layout the new grid passes the sign-off check `ir` (1.557% and 1.466%),
+and the flow's KLayout deck on the grid alone reports only the classes that sign-off counts as stock. A rebuild
 with its first form (12 stacks at every bank crossing) reached global route with no overflow, +11.5 ps
 of setup and +11.0 ps of hold, but its first detailed-routing pass took 1.7 times the router's CPU
 time of release 1.0 (run route-5), so the bank crossings now have 6 stacks. That form has not been

@@ -32,10 +32,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-# The fakeram and fakeregfile views are typical only, so they take twice the cell derate.
+# The fakeram and fakeregfile views are typical only, so their arcs and their setup and hold
+# checks take twice the cell derate. OpenSTA scales the checks only by -cell_check, and it reads a
+# hold check from the early derate, so the early check derate is 1.10 as well.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_32x46}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 proc port_direction {pattern direction} {
     return [get_ports -quiet -filter "direction == $direction" $pattern]

@@ -225,9 +225,9 @@ holds the committed copies equal to the built ones.
        ``constraints/`` compute that arrival with ``at_mean_arrival`` of the
        installed sign-off command.
 
-The SRAM views of the kit are typical only, with a 10% derate on them in the
-slow and fast corners of sign-off. These figures therefore rest on them and are
-estimates: setup on the paths through the macros (the hit test and the far
+The SRAM views of the kit are typical only, with a 10% derate on their delays
+and on their setup and hold checks in the slow and fast corners of sign-off.
+These figures therefore rest on them and are estimates: setup on the paths through the macros (the hit test and the far
 banks), hold at the SRAM input pins (where the worst hold at FF sits), the
 macros' share of the power, and the static IR drop, which uses the macros'
 Liberty power and the per-macro figures that the specification states.

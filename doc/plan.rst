@@ -692,8 +692,9 @@ Budgets
 
 The period is 1,111 ps. Setup uncertainty takes 33 ps, cells and nets are
 derated by 5%, and the macros by 10% because their views are typical only. The
-macro clock-to-output is 218 ps, 240 ps with the derate, and their input setup
-is 50 ps, 55 ps with the derate.
+macro clock-to-output is 218 ps, 240 ps with the derate. The derate also
+applies to the macros' setup and hold checks, so their input setup and hold
+are 55 ps where the library gives 50 ps.
 
 .. list-table::
    :header-rows: 1

@@ -305,8 +305,9 @@ A fence command is accepted at the edge at which ``fn_cmd_valid`` and
        holds all notices accepted before it
    * - 2
      - WALK_END
-     - Completes when all invalidations of the walk have been taken, then
-       starts the sweep of the retired epoch
+     - Completes when all lookups of the walk have retired and their
+       invalidations have been taken. The sweep of the retired epoch starts
+       when the completion is made and does not wait for its handshake.
    * - 3
      - reserved
      - Completes with ``fn_cpl_err`` set
@@ -324,11 +325,11 @@ holds after *e*:
 * 32 releases are outstanding, counting the releases accepted at or before
   *e* whose completion handshake has not taken place at or before *e*.
 * A command other than RELEASE was accepted and has not been passed on yet.
-  An ACQUIRE or WALK_END is passed on to the epoch control one edge after its
-  acceptance, or later while the epoch control still holds an earlier
-  completion. A reserved opcode is passed on when its completion enters the
-  completion register, one edge after acceptance unless that register is
-  occupied and not being taken.
+  An ACQUIRE or WALK_END is passed on to the epoch control at its edge *T*
+  (see `Acquire and walk`_). A reserved opcode is passed on when its
+  completion enters the completion register, one edge after acceptance at the
+  earliest, and later while that register is occupied and not being taken or
+  when its rotation gives that edge to another completion.
 
 Releases can therefore be accepted back to back, and each other command costs
 at least one cycle with ``fn_cmd_ready`` low. An error completion that has
@@ -338,7 +339,7 @@ lower ``fn_cmd_ready`` while it waits for ``fn_cpl_ready``. While
 but an ACQUIRE, WALK_END or reserved opcode that finds its completion path
 occupied keeps the port closed until it is passed on.
 
-.. list-table:: Earliest completion, with no tap, acknowledgment or held release in the way
+.. list-table:: Earliest completion
    :header-rows: 1
    :widths: 40 60
 
@@ -352,6 +353,10 @@ occupied keeps the port closed until it is passed on.
      - *a* + 2
    * - ACQUIRE in IDLE with no insert pending, or WALK_END with no marked hit
      - *a* + 3
+
+The edges are exact when nothing else is in the way (no other command or
+completion, tap, acknowledgment, held release or lookup in flight), and lower
+bounds otherwise.
 
 Release
 ~~~~~~~
@@ -371,11 +376,12 @@ completion handshake, so it completes even if later acknowledgments carry *A*
 more than 32,767 past *S*. Held releases are still checked while
 ``fn_cpl_ready`` is low.
 
-The completion register takes one completion per cycle, and its priority
-rotates between releases, ACQUIRE and WALK_END completions, and reserved
-opcodes. Among releases, a done release comes first, in rotation over the 32
-hold entries, and then a release whose check passes in that cycle. A passing
-release that is not taken is marked done.
+The completion register takes one completion per cycle. Its priority rotates
+between releases, ACQUIRE and WALK_END completions, and reserved opcodes, in
+that order, starting after the class that entered last (releases first after
+a core reset). Among releases, a done release comes first, in rotation over
+the 32 hold entries, and then a release whose check passes in that cycle. A
+passing release that is not taken is marked done.
 
 Whether a check sees an acknowledgment counted a cycle or two before it is
 free. A check that misses the acknowledgment is repeated, and the bound above
@@ -393,10 +399,13 @@ epoch (the other one), which lookups read. After a core reset the current epoch
 is 0.
 
 An ACQUIRE or WALK_END accepted at edge *a* is taken by the epoch control at
-edge *T*. *T* is *a* + 1 unless an earlier ACQUIRE or WALK_END completion is
-still waiting for the completion register, in which case *T* is the edge after
-that completion has entered it. The state that decides whether the command is
-expected is the state at *T*. An acquire on this die goes through these steps:
+edge *T*. The epoch control holds one completion, and it takes no command
+while it holds one that has not entered the completion register. *T* is
+therefore *a* + 1 unless the epoch control holds an earlier completion just
+after edge *a*, and then *T* is the edge after the one at which that
+completion enters the completion register. The state that decides whether
+the command is expected is the state at *T*. An acquire on this die goes
+through these steps:
 
 #. You send ACQUIRE in IDLE. At edge *T* the current epoch flips. Notices
    accepted before edge *T* are in the retired epoch, and notices from edge
@@ -406,22 +415,27 @@ expected is the state at *T*. An acquire on this die goes through these steps:
    Lookups accepted up to edge *T* are still served and read whichever epoch
    is retired at their bank read.
 #. When no insert of the retired epoch is left in a notice lane or in a bank,
-   the state is WALK and the lookup readies rise. The ACQUIRE's completion
-   follows one edge later, and ``fn_cpl_valid`` is high at the earliest from
-   just after *a* + 3.
+   and the epoch control holds no completion, the state is WALK and the lookup
+   readies rise. The ACQUIRE's completion follows one edge later, and
+   ``fn_cpl_valid`` is high at the earliest from just after *a* + 3.
 #. The L2 walks its tags over the lookup lanes. A lookup that hits returns
    its address on the invalidation lane of the same number.
 #. You send WALK_END. At edge *T* all lookups accepted up to and including
    edge *T* are marked, and the state is FLUSH. Lookups accepted in FLUSH are
-   served as in WALK and are not marked. The WALK_END completes once all
-   marked hits have been taken by their invalidation handshakes. After the last of
-   them at edge *H*, ``fn_cpl_valid`` is high from just after *H* + 2 at the
-   earliest. With no marked hit it is high from just after *a* + 3.
-#. The state is SWEEP, and the retired epoch is cleared, one word per bank per
-   cycle. Without contention SWEEP lasts 129 cycles. Each bank gives the sweep
-   at least one cycle in four, which bounds SWEEP at 4 x 128 + 1 = 513 cycles. At
-   its end the all-hit flag of the retired epoch is cleared, and the state is
-   IDLE.
+   served as in WALK and are not marked. The WALK_END completes once every
+   marked lookup has retired (a miss) or been taken by its invalidation
+   handshake (a hit), and the epoch control holds no other completion.
+   ``fn_cpl_valid`` is high at the earliest from just after the latest of
+   *a* + 3, *H* + 2 and *L* + 8, where *H* is the edge at which the last
+   marked hit is taken and *L* the lookup handshake edge of the last marked
+   miss.
+#. The state is SWEEP from the edge at which the epoch control makes the
+   WALK_END completion, one edge before the completion can enter the
+   completion register, and the retired epoch is cleared, one word per bank per
+   cycle. From the edge at which that completion enters a free completion
+   register to the edge *E* at which the sweep ends, SWEEP lasts 129 cycles
+   without contention. At *E* the all-hit flag of the retired epoch is cleared,
+   and the state is IDLE.
 
 .. list-table::
    :header-rows: 1
@@ -484,6 +498,47 @@ edge *T* hits when its line had a notice accepted before the ACQUIRE's edge
 *T*. With the integration rules, the walk therefore covers all remote writes
 whose release completed before the ACQUIRE was accepted. A release that
 completes later may or may not be covered.
+
+Each wait below has a bound, so a longer one is a fault. The bounds rest on
+the allocator that passes lane requests to the banks. It grants a request
+within 12 cycles of its arrival, or 18 during a sweep, because its rotating
+priority stays on each of the six lanes for at most two cycles, or three when
+the sweep takes a bank cycle. The DRAIN and WALK_END bounds hold while no
+other ACQUIRE or WALK_END is sent.
+
+.. list-table:: Bounds
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Wait
+     - Cycles
+     - Derivation
+   * - DRAIN, from *T* to the edge at which the state is WALK
+     - 41
+     - Each notice lane holds at most three notices of the retired epoch at
+       *T*. They pass the allocator one after another (3 x 12), and the last
+       one has written its bank 4 cycles later, one edge before the state
+       changes.
+   * - SWEEP, from the edge at which the WALK_END completion enters a free
+       completion register to *E*
+     - 513
+     - Each bank gives the sweep at least one cycle in four (4 x 128 + 1).
+   * - WALK_END, from *T*, or from *H* when that is later, to the edge at
+       which its completion enters the completion register
+     - 53, plus the cycles in which ``fn_cpl_ready`` is low
+     - A reorder slot frees within 19 cycles. The two marked lookups that can
+       wait in an input buffer then pass the allocator one after the other
+       (2 x 12) and retire 6 cycles after their grant. The completion is made
+       one edge later and enters the completion register within 3 more edges.
+   * - ``l2_lookup_ready`` low, outside a core reset, DRAIN, INIT and IDLE
+       with an ACQUIRE waiting, while ``l2_inval_ready`` of the lane is high
+     - 26
+     - The oldest lookup of the reorder buffer retires at most 25 cycles after
+       it left the input buffer (18 in the allocator, 4 in the bank queue and 3
+       to retire), and the next lookup leaves the input buffer one edge later.
+   * - ``ln_notice_ready`` low, outside a core reset and INIT
+     - 18
+     - The lane passes a notice to the allocator at least every 18 cycles.
 
 Remote write notices and the filter
 -----------------------------------
@@ -563,8 +618,10 @@ order is free.
 
 Each lane has a 16-slot reorder buffer, an invalidation output register and a
 two-entry input buffer. With its invalidations blocked, a lane takes exactly 19
-lookups before its ready stays low. The lookup readies are also low in DRAIN,
-in INIT, in IDLE while an ACQUIRE waits, and during a core reset.
+lookups that all hit before its ready stays low. The lookup readies are also
+low in DRAIN, in INIT, in IDLE while an ACQUIRE waits, and during a core reset.
+Otherwise a lane's ready is low only while both entries of its input buffer are
+full.
 
 All-hit flags
 ~~~~~~~~~~~~~
@@ -624,9 +681,10 @@ reset`_).
 The lower figure of each range is what a simulation without metastability
 shows (3 or 4 for an access out of reset). ``apb_pslverr`` is high only
 together with ``apb_pready``. ``apb_prdata`` is 0 in all cycles except the
-``apb_pready`` cycle of a read without error. A transfer with an error has no
-effect. The errors are an access to an unmapped address, a write to STATUS,
-and an access during a core reset (see `Resets`_).
+``apb_pready`` cycle of a read without error and the cycle after edge 2 of an
+APB reset. A transfer with an error has no effect. The errors are an access to
+an unmapped address, a write to STATUS, and an access during a core reset (see
+`Resets`_).
 
 .. list-table::
    :header-rows: 1
@@ -661,12 +719,12 @@ and an access during a core reset (see `Resets`_).
      - CNT_RELEASE
      - RW
      - 0
-     - Releases completed without error
+     - Releases completed without error, counted at the completion handshake
    * - 0x014
      - CNT_ACQUIRE
      - RW
      - 0
-     - Acquires completed without error
+     - Acquires completed without error, counted at the completion handshake
    * - 0x018
      - CNT_NOTICE
      - RW
@@ -686,7 +744,8 @@ and an access during a core reset (see `Resets`_).
      - CNT_ERROR
      - RW
      - 0
-     - Completions with ``fn_cpl_err`` set
+     - Completions with ``fn_cpl_err`` set, counted at the completion
+       handshake
 
 .. list-table:: CTRL and STATUS fields
    :header-rows: 1
@@ -722,22 +781,25 @@ and an access during a core reset (see `Resets`_).
      - All-hit flag of epoch 1
    * - STATUS
      - 13:8
-     - Releases outstanding, 0 to 32, counted from the edge after acceptance
-       to the edge after the completion handshake
+     - Releases outstanding, 0 to 32. A release accepted at edge *a* and
+       taken by its completion handshake at edge *h* is counted by a read that
+       the core performs at edges *a* + 1 to *h*.
    * - STATUS
      - 7, 31:14
      - Read 0
 
 The counters are 32 bits wide and wrap. CNT_NOTICE, CNT_LOOKUP and CNT_INVAL
 add all transfers of the cycle, so they can rise by up to 2, 4 and 4 in one
-cycle. An event is staged for one edge and then added. In terms of ``clk``
-edges of the core access:
+cycle. The edge of an event is the edge of its handshake at the ports, which
+for CNT_RELEASE, CNT_ACQUIRE and CNT_ERROR is the completion handshake. In
+all six counters an event at edge *e* is added at edge *e* + 2. In terms of
+``clk`` edges of the core access:
 
-* An event at edge *e* is counted when COUNT_EN is 1 after edge *e*, so a
-  CTRL write at edge *a* applies to events at edge *a* and later.
+* An event at edge *e* is counted when COUNT_EN is 1 after edge *e* + 1, so a
+  CTRL write at edge *a* applies to events at edge *a* − 1 and later.
 * A counter written at edge *w* holds the written value plus the events at
-  edges *w* and later.
-* A read at edge *r* returns the events up to edge *r* − 2.
+  edges *w* − 1 and later.
+* A read at edge *r* returns the events up to edge *r* − 3.
 
 Through APB you therefore see exact counts only when events stop a few cycles
 before the read. A core reset clears CTRL, the seed and all counters.
@@ -905,7 +967,7 @@ Requests that meet
        is free
    * - Lookup and WALK_END at one edge
      - The lookup is marked, as is a lookup at edge *T*, and WALK_END waits
-       for its hit
+       for it whether it hits or misses
    * - Lookups of several lanes on one bank
      - Served in any order. Each lane's invalidations keep the order of its
        own lookups.
@@ -923,8 +985,8 @@ Requests that meet
    * - CTRL write of FILTER_EN during notices
      - A notice near the change is inserted or dropped, which is free
    * - Counter write and a counted event at one edge
-     - The counter holds the written value plus the events at that edge and
-       later
+     - The event is added to the written value, as is an event one edge
+       earlier
 
 Integration rules
 -----------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Register handshake check on the RTL
+# Register handshake and release slot checks on the RTL
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,10 +31,11 @@ echo "handshake: RTL from $design/ (${#rtl[@]} files), build folder $build"
 plusargs=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) \
     || fail "cannot read the bench plusargs from design.json"
 [ ${#plusargs[@]} -gt 0 ] || fail "design.json lists no bench runs"
+[[ " ${plusargs[*]} " == *" +test=slot_check "* ]] || fail "design.json lists no +test=slot_check run for the slot probe"
 
-# Translate the bench with the checker bound into rfa_regs
+# Translate the bench with the handshake checker bound into rfa_regs and the slot probe into rfa_fence
 # The flags follow the sign-off bench build. The kit model supplies the clock gate cell.
-echo "handshake: translating with verilator"
+echo "handshake: translating with verilator, handshake checker and slot probe bound in"
 start=$SECONDS
 rm -f $build/obj/bench
 timeout 600 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -42,14 +43,16 @@ timeout 600 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
     --prefix Vbench --top-module avellino_rfa_tb -o bench --x-initial unique --x-assign unique \
     --output-groups 4 --output-split-cfuncs 1000 \
     $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v macros/*.sv "${rtl[@]}" tb/*.sv tests/handshake/handshake_checker.sv \
+    tests/slot_probe/slot_probe.sv \
     > $build/translate.log 2>&1
 status=$?
 grep -E '^%Error' $build/translate.log | head -n 20
 [ $status -eq 0 ] || fail "verilator could not translate the bench (exit $status, log $build/translate.log)"
 
 # Compile
-echo "handshake: compiling with 4 jobs"
-timeout 1200 make -s -C $build/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+jobs=${HANDSHAKE_JOBS:-4}
+echo "handshake: compiling with $jobs jobs"
+timeout 1200 make -s -C $build/obj -f Vbench.mk -j $jobs OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
     > $build/compile.log 2>&1
 status=$?
 grep -E 'error:' $build/compile.log | head -n 20
@@ -93,7 +96,25 @@ for plusarg in "${plusargs[@]}"; do
     fi
 done
 
+# Read the slot probe counts of +test=slot_check
+probe_reached=1
+probe=$(grep -m 1 '^SLOT PROBE ' $build/logs/slot_check.log)
+read -r scanner acknowledgment reuse < <(echo "$probe" | sed -n -E \
+    's/^SLOT PROBE scanner ([0-9]+) acknowledgment ([0-9]+) reuse ([0-9]+)$/\1 \2 \3/p')
+if [ -z "${reuse:-}" ]; then
+    echo "handshake: slot probe printed no counts in +test=slot_check"
+    probe_reached=0
+else
+    echo "handshake: slot probe in +test=slot_check: $scanner scanner picks passed over a slot under check," \
+        "$acknowledgment checks failed with the ack count reaching the snapshot at the edge after the table read," \
+        "$reuse releases took a slot freed at the edge before"
+    for count in $scanner $acknowledgment $reuse; do
+        [ $count -gt 0 ] || probe_reached=0
+    done
+fi
+
 # Report
 echo "handshake: $passed passed, $failed failed"
 [ $failed -eq 0 ] || fail "$failed of ${#plusargs[@]} runs failed: ${misses[*]}"
-echo "HANDSHAKE PASS"
+[ $probe_reached -eq 1 ] || fail "+test=slot_check did not reach every release slot situation (scanner ${scanner:-none}, acknowledgment ${acknowledgment:-none}, reuse ${reuse:-none})"
+echo "HANDSHAKE PASS: register handshake held in ${#plusargs[@]} runs, slot probe counts $scanner, $acknowledgment and $reuse"

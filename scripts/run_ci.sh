@@ -26,7 +26,7 @@ step() {
 # Check the lock, design, bench and mutants
 step function signoff run signoff/avellino_rfa.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function
 
-# Check the register handshake inside the RTL
+# Check the register handshake and the release slots inside the RTL
 step handshake scripts/handshake.sh
 
 # Run the flow through placement and check it

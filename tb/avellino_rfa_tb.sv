@@ -2176,7 +2176,7 @@ module avellino_rfa_tb;
         int unsigned start_pclk;
         int          transfer_cycles;
         logic [31:0] seed_low;
-        watchdog_edges = 75000;
+        watchdog_edges = 100000;
         power_on();
 
         // Register map
@@ -2269,7 +2269,9 @@ module avellino_rfa_tb;
                      kind == 0 ? "core" : kind == 1 ? "APB" : "core and APB", transfer_cycles + 2);
         end
         core_reset_sweep();
+        core_reset_write_sweep();
         reset_edge_accesses();
+        apb_release_core_sweep();
         set_streams(0, 0, 100);
     endtask
 
@@ -2310,6 +2312,125 @@ module avellino_rfa_tb;
             wait_edges(4);
         end
         $display("edge %0d: core reset placed from 30 ns before to 10 ns after the setup edge of an access", edge_count);
+    endtask
+
+    // Writes that the core performs just before, at and just after the fall of rst_n, each read back after the reset
+    task automatic core_reset_write_sweep();
+        logic [11:0] addresses [9];
+        logic [31:0] data;
+        logic [31:0] value;
+        bit          slverr;
+        bit          aborted;
+        real         offset;
+        int unsigned performed [2];
+        int unsigned waiting [2];
+        int unsigned in_window [2];
+        int unsigned held [2];
+        model.reset_outcomes(performed[0], waiting[0], in_window[0], held[0]);
+        addresses = '{ADDR_CTRL, ADDR_SEED_LO, ADDR_SEED_HI, ADDR_CNT_RELEASE, ADDR_CNT_ACQUIRE, ADDR_CNT_NOTICE,
+                      ADDR_CNT_LOOKUP, ADDR_CNT_INVAL, ADDR_CNT_ERROR};
+        for (int step = 0; step < 36; step++) begin
+            logic [11:0] addr;
+            offset = -3.0 + 0.45 * step;
+            addr = addresses[step % 9];
+            value = rand32() | 32'h0000_0103;
+
+            // Place the fall of rst_n at the offset from the setup edge of the write
+            apb_lock();
+            @(posedge pclk);
+            #(PCLK_PERIOD_NS / 4.0);
+            fork
+                begin
+                    #(3.0 * PCLK_PERIOD_NS + 0.75 * PCLK_PERIOD_NS + offset);
+                    reset_pulse(1, 0, CORE_RESET_MIN_NS);
+                end
+                begin
+                    repeat (3) @(posedge pclk);
+                    #(PCLK_PERIOD_NS / 4.0);
+                    apb_transfer(1, addr, value, 1, data, slverr, aborted);
+                end
+            join
+            apb_busy = 0;
+            forget_commands();
+            link_clear();
+            wait_online(100);
+
+            // Read the register once the slave no longer sees the reset, before anything else writes it
+            repeat (3) @(posedge pclk);
+            apb_read(addr, data);
+            if (data != 0) begin
+                bench_fail($sformatf("register %h reads %h after a core reset that met its write of %h, expected 0", addr, data, value));
+            end
+        end
+        model.reset_outcomes(performed[1], waiting[1], in_window[1], held[1]);
+        $display("edge %0d: rst_n falling from 3 ns before to 13 ns after the setup edge of a write, %0d writes performed before the reset, %0d waiting and %0d started in it, every register read back as 0",
+                 edge_count, performed[1] - performed[0], waiting[1] - waiting[0], in_window[1] - in_window[0]);
+    endtask
+
+    // Core resets that the slave first sees around edge Q + 3 of an APB reset, with a transfer held through it or set up at Q
+    task automatic apb_release_core_sweep();
+        logic [31:0] data;
+        bit          slverr;
+        bit          aborted;
+        real         apb_fall;
+        real         q_edge;
+        real         offset;
+        int unsigned performed [2];
+        int unsigned waiting [2];
+        int unsigned in_window [2];
+        int unsigned held [2];
+        model.reset_outcomes(performed[0], waiting[0], in_window[0], held[0]);
+        for (int step = 0; step < 21; step++) begin
+            bit          write;
+            bit          through_reset;
+            logic [11:0] addr;
+            offset = -8.0 + 1.55 * step;
+            write = step % 2 == 1;
+            through_reset = step % 3 != 2;
+            addr = step % 4 < 2 ? ADDR_SEED_LO : ADDR_CTRL;
+            apb_lock();
+
+            // APB reset at its minimum length, with the core reset placed from edge Q of its release
+            drive_reset(0, 1'b0);
+            apb_fall = $realtime;
+            q_edge = apb_fall + APB_RESET_MIN_NS + PCLK_PERIOD_NS - pclk_phase(apb_fall);
+            fork
+                begin
+                    #(APB_RESET_MIN_NS);
+                    presetn = 1'b1;
+                end
+                begin
+                    #(q_edge + offset - $realtime);
+                    drive_reset(1, 1'b0);
+                    #(CORE_RESET_MIN_NS);
+                    drive_reset(1, 1'b1);
+                end
+                begin
+                    // Set the transfer up at edge 3 of the APB reset and hold it, or at edge Q
+                    if (through_reset) begin
+                        repeat (3) @(posedge pclk);
+                        #(PCLK_PERIOD_NS / 4.0);
+                    end else begin
+                        wait (presetn == 1'b1);
+                    end
+                    apb_hold_in_reset = 1;
+                    apb_transfer(write, addr, rand32() | 32'h3, 1, data, slverr, aborted);
+                    apb_hold_in_reset = 0;
+                end
+            join
+            apb_busy = 0;
+            forget_commands();
+            link_clear();
+            wait_online(100);
+            repeat (3) @(posedge pclk);
+            apb_read(addr, data);
+            if (data != 0) begin
+                bench_fail($sformatf("register %h reads %h after a core reset, expected 0", addr, data));
+            end
+        end
+        model.reset_outcomes(performed[1], waiting[1], in_window[1], held[1]);
+        $display("edge %0d: core reset falling from 8 ns before to 23 ns after edge Q of an APB reset, %0d transfers started at Q + 3, %0d of them in the core reset window and %0d waiting when the slave saw it",
+                 edge_count, held[1] - held[0], in_window[1] - in_window[0], waiting[1] - waiting[0]);
     endtask
 
     // Move one reset input into the safe window of its own clock, then drive it

@@ -1817,6 +1817,15 @@ module rfa_ref_model (
         return releases_outstanding;
     endfunction
 
+    // Tally of the transfers that meet a core reset, for the bench's summaries
+    function automatic void reset_outcomes(output int unsigned performed, output int unsigned waiting, output int unsigned in_window,
+                                           output int unsigned held);
+        performed = apb_outcomes[APB_PERFORMED];
+        waiting = apb_outcomes[APB_RESET_WAITING];
+        in_window = apb_outcomes[APB_IN_WINDOW];
+        held = apb_outcomes[APB_HELD];
+    endfunction
+
     function automatic void report_apb();
         $display("APB outcomes: %0d normal, %0d performed before a core reset, %0d started at edge F + 1, %0d started at P + 2 to F, %0d waiting at P + 2, %0d held through an APB reset, %0d dropped",
                  apb_outcomes[APB_NORMAL], apb_outcomes[APB_PERFORMED], apb_outcomes[APB_LAST_EDGE], apb_outcomes[APB_IN_WINDOW],

@@ -155,7 +155,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |
 | `make check-views` | holds the hand-off Liberty models to the block at each corner (`scripts/check_views.sh`) |
-| `scripts/handshake.sh [RTL]` | the bench with a checker of the register handshake bound into the RTL (`make handshake`) |
+| `scripts/handshake.sh [RTL]` | the bench with a checker of the register handshake and a probe of the release slots bound into the RTL, failing also when `+test=slot_check` misses one of the three slot situations of review row H1 (`make handshake`) |
 
 Put `build/` on a disk with about 40 GB free before a long run: the router peaks at 32.8 GB of memory
 (run clean-1) and the build folder holds about 3 GB. A stage reruns only when the content of its

@@ -298,8 +298,9 @@ plan and the interface specification.
      - Model case H1, which keeps the held flag until the result and shows a
        release marked done without a check of its own (run model-2), and
        bench run ``+test=slot_check``, which fails on an early or repeated
-       completion (run bench-2). The three situations that it aims at are
-       counted only by a probe inside the RTL, which was not kept.
+       completion (run bench-2). ``scripts/handshake.sh`` binds a probe
+       into the RTL that counts the three situations that the run aims at
+       and fails when one is not reached (run bench-3).
    * - H2
      - After 32,769 taps of one context and scope with none acknowledged, a
        release has (A - S) mod 2\ :sup:`16` = 32,767 and passes at its first

@@ -52,7 +52,8 @@ Followpin rails on M1 and M2 climb through one-cut stacks to every vertical M9 s
 crosses them, every 5.0 um along a rail. A horizontal M8 strap 0.144 um wide lies over every rail
 position of the core, over the macros too, and meets each M9 strap of its net with a 12-cut V8 array,
 so the M8 and M9 straps form the mesh. The macros' M4 supply pins join each M9 strap that crosses them
-through 12 one-cut stacks, and the M8 straps over a macro stop short of the other net's stacks. No
+through one-cut stacks, 12 at a register file's crossing and 6 at a bank's, and the M8 straps over a
+macro stop short of the other net's stacks. No
 supply wire lies on M2 to M7 beyond the rails and the stacks' pads, which ``make check-floorplan``
 checks. The drop is judged by the sign-off check ``ir``, fed at the bump sites that the integration
 notes give.
@@ -60,8 +61,8 @@ notes give.
 Measured results
 ----------------
 
-The figures come from run record-1, the full sign-off run on the layout that ``make signoff`` rebuilt
-from a clean clone (run clean-1), unless the source names another run. Figures through the SRAMs rest
+The figures come from run record-2, the full sign-off run on the layout of run route-6, unless the
+source names another run. Figures through the SRAMs rest
 on their typical-only views and are estimates.
 
 .. list-table::
@@ -72,31 +73,31 @@ on their typical-only views and are estimates.
      - Source
    * - Worst lookup latency over all 16 banks, handshake to handshake, without contention
      - 7 cycles (bound 8)
-     - bench run ``+test=latency`` in record-1
+     - bench run ``+test=latency`` in record-2
    * - Sustained lookup rate, uniform random addresses, no inserts
-     - 3.973 per cycle (target 3.6)
-     - bench run ``+test=workload`` in record-1
+     - 3.978 per cycle (target 3.6)
+     - bench run ``+test=workload`` in record-2
    * - Setup slack at SS with OCV, into registers and at the outputs
-     - +35.8 ps (worst from an input port) and +22.7 ps (estimate through the SRAMs)
-     - record-1
+     - +19.6 ps (from an input port) and +41.4 ps
+     - record-2
    * - Setup slack at TT and FF
-     - +153.2 ps and +224.7 ps
-     - record-1
+     - +147.4 ps and +220.0 ps
+     - record-2
    * - Hold slack at SS, TT and FF
-     - +25.1 ps, +16.3 ps and +6.4 ps (estimate at the SRAM pins)
-     - record-1
+     - +21.7 ps, +14.1 ps and +7.1 ps (estimate at an SRAM pin, with the 55 ps derated check)
+     - record-2
    * - Static IR drop, VDD and VSS, from the bump sites of the integration notes
-     - 1.449% VDD, 1.219% VSS (limit 2%, estimate)
-     - record-1
+     - 1.557% VDD, 1.462% VSS (limit 2%, estimate)
+     - record-2
    * - Utilization of the core
-     - 55.8% at the floorplan, 56.6% placed, 59.3% in the final layout
-     - clean-1 (``make check-floorplan``), record-1
+     - 55.8% at the floorplan, 56.6% placed (clean-1), 59.4% in the final layout
+     - ``make check-floorplan`` in route-6
    * - Standard cells and SLVT share
-     - 66,820 cells at global route, 12.6% of 61,186 cells in the final layout
-     - clean-1
+     - 67,354 cells at global route, 12.5% of 61,720 cells in the final layout
+     - route-6
    * - Power at TT on the workload run
-     - 110.5 mW (estimate)
-     - record-1
+     - 110.6 mW (estimate)
+     - record-2
 
 The latency and rate are measured on the RTL, where the far banks cost no extra cycle. Timing after
 routing shows that the one spare register of the plan's eight-cycle bound was not needed.

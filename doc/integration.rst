@@ -9,8 +9,8 @@ scan interface. What the ports and registers do is given in the interface
 specification.
 
 The README gives the sign-off verdict and lists what is closed and what is
-open. The views in ``views/`` come from the ECO round of the layout that
-``make signoff`` rebuilt from a clean clone (run clean-1).
+open. The views in ``views/`` come from the ECO round of the layout of run
+route-6, signed off in run record-2.
 
 Clocks
 ------
@@ -40,9 +40,9 @@ clocks must run during a reset, because the resets act synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so a top-level tree must balance the block's clock pin against that
-arrival. In the final layout of run clean-1, ``clk`` reaches the registers
-299.7 ps after the pin at SS on average (271.2 to 345.7 ps), and ``pclk``
-153.6 ps (152.2 to 155.8 ps). The Liberty models
+arrival. In the final layout of run route-6, ``clk`` reaches the registers
+303.2 ps after the pin at SS on average (272.9 to 346.3 ps), and ``pclk``
+155.0 ps (153.1 to 156.5 ps). The Liberty models
 carry the insertion delay of each corner.
 
 Resets
@@ -178,12 +178,12 @@ three straps of its own net.
 
 The static IR drop limit of the block is 2% per rail, measured from these
 sites. The grid has its supply wires on M8 and M9 only, and the block's pins
-are its M9 straps. With this grid on the layout of release 1.0, the block's
-own drop is 1.557% on VDD (at the hold queue) and 1.466% on VSS (at a clock
-buffer in the top row), at 110.5 mW (typical corner, workload run, estimate
-through the SRAMs, trial H of run grid-2). If you feed the block through a different bump
-map or a grid of your own, your drop adds to the block's, and within a 2%
-budget the levels above have 0.44% on VDD and 0.53% on VSS left. The drop
+are its M9 straps. The block's own drop is 1.557% on VDD (at the hold queue)
+and 1.462% on VSS (at a clock buffer in the top row), at 110.6 mW (typical
+corner, workload run, estimate through the SRAMs, run record-2). If you feed
+the block through a different bump map or a grid of your own, your drop adds
+to the block's, and within a 2% budget the levels above have 0.44% on VDD and
+0.53% on VSS left. The drop
 depends on the sites. Each net has a strip beside one edge of the die without
 a site of its own (VDD east of x = 164.3 um, VSS west of x = 23.3 um), and
 those strips are fed across the M8 straps, so a map that leaves out a site
@@ -227,20 +227,20 @@ holds the committed copies equal to the built ones.
 
 The SRAM views of the kit are typical only, with a 10% derate on their delays
 and on their setup and hold checks in the slow and fast corners of sign-off.
-These figures therefore rest on them and are estimates: setup on the paths through the macros (the hit test and the far
-banks), hold at the SRAM input pins (where the worst hold at FF sits), the
+These figures therefore rest on them and are estimates: setup on the paths
+through the macros (the hit test and the far banks), hold at the SRAM input pins (where the worst hold at FF sits), the
 macros' share of the power, and the static IR drop, which uses the macros'
 Liberty power and the per-macro figures that the specification states.
 
 The Liberty models hold the block's timing without its 5% on-chip variation.
 ``make check-views`` compares them with the block for 82 sampled ports and 320
-arcs at each corner (run clean-1). Setup, hold and unloaded clock-to-output
-agree exactly, and clock-to-output into 10 fF reads up to 6.8 ps later in the
-model. With the block's derates its arcs are 8 to 39 ps worse than the models
-give, so
-you must apply a derate of your own at the top or keep that much margin on
-paths into and out of the block. A derate set at the top reaches only the
-models' clock-to-output delays, not their setup and hold figures. The models
+arcs at each corner (run record-2). Setup, hold and unloaded clock-to-output
+agree exactly, and clock-to-output into 10 fF reads up to 6.9 ps later in the
+model. With the block's derates its arcs are 7 to 40 ps worse than the models
+give, so you must apply a derate of your own at the top or keep that much
+margin on paths into and out of the block. At the top, a ``-cell_delay``
+derate on the models reaches only their clock-to-output delays, and their
+setup and hold figures take a ``-cell_check`` derate. The models
 also hold only the late clock-to-output delay, so a hold check at the top on a
 path from one of the block's outputs is optimistic.
 
@@ -257,4 +257,4 @@ resets (at least 44.5 ns, with both clocks running) after a scan session and
 before functional use. The flop output QN inverts the data at
 each stage, and a chain's output is the shifted pattern inverted when the chain
 has an odd length. Chains 0 to 7 hold 992 flops each, except chain 3 with 993,
-and chain 8 holds 89 (``make check-floorplan`` on the final layout of run clean-1).
+and chain 8 holds 89 (``make check-floorplan`` on the final layout of run route-6).

@@ -303,3 +303,45 @@ beside this file give the cause and the fix.
      - not finished
      -
      - `route_5.rst`
+   * - derate-1
+     - cbbf644 / f76f232, floorplan database of route-6
+     - library setup and hold at one SRAM pin, 50 ps before and 55 ps after the ``-cell_check``
+       derate, at SS and FF in both modes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `derate_1.rst`
+   * - bench-3
+     - cbbf644 (bench of the repository at 0460c2f)
+     - core-reset write sweeps and the H1 slot probe (counts 256, 17 and 878); 12 runs pass, lines 99.7%,
+       branches 99.7%, mutants 30 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_3.rst`
+   * - route-6
+     - cbbf644 / 0460c2f (grid H, macro check derate)
+     - rebuild from an empty build folder to the ECO round, 0 violations after 7 passes (1 h 32 min)
+     - +19.7
+     - 0
+     - +2.5 (fast, flow report)
+     - 0
+     - 0
+     - 8,515 (+11,806 macros)
+     - `route_6.rst`
+   * - record-2
+     - cbbf644 / c075e24, route-6's views committed and the pending list empty
+     - full sign-off run with `--record` on route-6's layout (SIGNOFF PASS)
+     - +19.6
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,515 (+11,806 macros)
+     - `route_6.rst`

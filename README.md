@@ -10,50 +10,48 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 
 ## Targets and results
 
-The layout figures are those of release 1.0 (commit f053797): the frozen RTL (commit cbbf644) and
-the full run of the sign-off command with `--record` on the layout that `make signoff` rebuilt from
-a clean clone of commit b80872c (run record-1 on run clean-1's layout). That run printed SIGNOFF
-PASS: 29 checks passed, and frozen, antenna, levels, faults and record (written by `--record`) do
-not apply. The current commit has a new power grid (run grid-2), and its rebuilt layout has not
-been signed off yet, so rows that name grid-2, bench-2 or model-2 come from the current commit and
-the others from release 1.0. Timing through the SRAMs rests on their typical-only views with a 10%
-derate, and their power and the IR drop on those views and the assumed per-macro figures, so the
-figures marked (estimate) are estimates.
+The layout figures come from the frozen RTL (commit cbbf644) and the layout of run route-6, whose
+views and figures are committed in c075e24: the full run of the sign-off command with `--record` on
+that layout printed SIGNOFF PASS (run record-2). 29 checks passed, and frozen, antenna, levels,
+faults and record (written by `--record`) do not apply. Timing through the SRAMs rests on their
+typical-only views with a 10% derate on their delays and on their setup and hold checks, and their
+power and the IR drop on those views and the assumed per-macro figures, so the figures marked
+(estimate) are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +35.8 ps into registers (worst from an input port), +22.7 ps at the outputs (estimate through the SRAMs) | record-1 |
-| Hold at SS, TT and FF | at least 0 | +25.1 ps at SS, +16.3 ps at TT, +6.4 ps at FF (estimate at the SRAM pins) | record-1 |
-| APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | record-1 |
-| Scan shift | 100 MHz | setup +504.6 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist (SCAN PASS) | record-1, clean-1 |
-| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | worst 308.4 ps at SS, 18.2 fF at FF | record-1 |
-| Static IR drop | at most 2% per rail | 1.449% VDD, 1.219% VSS with the 1.0 grid; 1.557% VDD, 1.466% VSS with the new grid on clean-1's layout (estimate) | record-1, grid-2 |
-| Routing | no violation | 0 violations, no open or short; drc, lvs and the GDS checks pass | record-1 |
-| Utilization | 56% | 55.8% at the floorplan, 56.6% placed, 59.3% in the final layout | clean-1, record-1 |
-| Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | record-1 |
-| Layers | signals M1 to M7, power M8 and M9 | new grid: signals on M1 to M7, supply wires only on M8 and M9 above the rails (`make check-floorplan`, item `supply_layers`); release 1.0 also had power on M7 | grid-2 |
-| SLVT share | at most 28% of cells | 12.6% of 61,186 cells in the final layout (`make check-floorplan`) | clean-1 |
-| Cells | about 50,000 (limit 100,000) | 50,394 after synthesis, 66,820 at global route, 45,924 counted by sign-off (buffers and ties aside) | clean-1, record-1 |
-| Power at TT on the workload | none given | 110.5 mW with the release side at its duty limit (estimate) | record-1 |
-| Lookup latency, every bank | at most 8 cycles | 7 cycles (bench `+test=latency`) | bench-2 |
-| Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | bench-2 |
-| RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | bench-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | bench-2 |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on release 1.0 | release-1 |
-| Rebuild and sign-off from a clean clone | one working session | 4 h 29 min for release 1.0 (3 h 52 min rebuild, 28 min sign-off command, 9 min scripts); the command failed only rebuilt, electrical and record, whose committed views, pending rows and figures came from the layout before it | clean-1 |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 900 MHz, setup slack at least 0 | +19.6 ps into registers (worst, from an input port), +41.4 ps at the outputs (estimate through the SRAMs) | record-2 |
+| Hold at SS, TT and FF | at least 0 | +21.7 ps at SS, +14.1 ps at TT, +7.1 ps at FF (estimate at an SRAM pin, with the derated 55 ps check) | record-2 |
+| APB clock | 100 MHz | crossings within their 1.111 ns bound in both modes | record-2 |
+| Scan shift | 100 MHz | setup +507.1 ps at SS in `shift`; a pattern shifts through all nine chains of the final netlist (SCAN PASS) | record-2 |
+| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | worst 308.1 ps at SS, 17.8 fF at FF | record-2 |
+| Static IR drop | at most 2% per rail | 1.557% VDD, 1.462% VSS (estimate) | record-2 |
+| Routing | no violation | 0 violations, no open or short; drc, lvs and the GDS checks pass | record-2 |
+| Utilization | 56% | 55.8% at the floorplan, 56.6% placed (clean-1), 59.4% in the final layout | route-6 |
+| Aspect ratio | 1.0 to 1.25 | 1.001 (core 185.490 x 185.760 um) | record-2 |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M1 to M7, supply wires only on M8 and M9 above the rails (`make check-floorplan`, item `supply_layers`) | route-6 |
+| SLVT share | at most 28% of cells | 12.5% of 61,720 cells in the final layout (`make check-floorplan`) | route-6 |
+| Cells | about 50,000 (limit 100,000) | 50,394 after synthesis, 67,354 at global route, 45,924 counted by sign-off (buffers and ties aside) | route-6, record-2 |
+| Power at TT on the workload | none given | 110.6 mW with the release side at its duty limit (estimate) | record-2 |
+| Lookup latency, every bank | at most 8 cycles | 7 cycles (bench `+test=latency`) | record-2 |
+| Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-2 |
+| RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | record-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-2 |
+| Release bars (`--release`) | nothing open | see the release list | release-2 |
+| Rebuild and sign-off from a clean clone | one working session | 2 h 22 min to rebuild in route-6 (detailed routing 1 h 32 min); 4 h 29 min for the whole `make signoff` of release 1.0 | route-6, clean-1 |
 
-<img src="runs/clean_1.png" width="320" alt="routed layout">
+<img src="runs/route_6.png" width="320" alt="routed layout">
 
-The picture is the final layout of run clean-1 (release 1.0) after its ECO round (`make
-image-final`): the filter banks in a ring round the crossbar, the counting tables and hold queue at
-the west side of the centre.
+The picture is the final layout of run route-6 after its ECO round (`make image-final`): the filter
+banks in a ring round the crossbar, the counting tables and hold queue at the west side of the
+centre.
 
 ## Releases
 
 | Release | Commit | What changed | Runs |
 |---|---|---|---|
 | 1.0 | f053797 | first signed-off layout from the frozen RTL | clean-1, record-1, release-1 |
-| 1.1 (in progress) | not made | power grid on M8 and M9 only, the APB reset checks and the H1 bench run, the counting model with the scanner, and the model cases as patches | grid-2, route-5, bench-2, model-2 |
+| 1.1 (in progress) | views and figures in c075e24 | power grid on M8 and M9 only, the SRAM derate on the macros' setup and hold checks, the APB reset checks, the H1 bench run and its probe, the counting model with the scanner, the model cases as patches, and an interface specification that states the wait bounds and edges | grid-2, derate-1, bench-2, bench-3, model-2, route-6, record-2 |
 
 ## What is closed and what is open
 
@@ -63,54 +61,47 @@ a review or a failing test.
 
 Closed: the specification and reference model, two Murphi models and their 16 cases (run model-2),
 the full-size RTL, its self-checking testbench with every APB transfer checked around the resets,
-coverage and mutants (run bench-2), the constraints for the modes `func` and `shift`, and the flow
-from synthesis to the routed, filled and streamed layout with scan flops, chains, clock gates, clock
-trees and an ECO round on the routed database. Release 1.0 is signed off: `make signoff` rebuilt
-every result from a clean clone of b80872c in 3 h 52 min and ran the sign-off command and the
-project's scripts after it (run clean-1), and with the views of that rebuild committed the full
-sign-off run with `--record` on its layout printed SIGNOFF PASS with `signoff/pending` empty (run
-record-1), as did `signoff run --release` (run release-1). The project's own scripts passed on the
-same netlist and database in run clean-1: `scripts/xcheck.sh` (XCHECK PASS), `scripts/check_views.sh`
-(VIEWS PASS, 82 ports at each corner), `scripts/handshake.sh` (HANDSHAKE PASS),
-`scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all passed).
-The hand-off views in `views/` come from clean-1's ECO round.
+coverage and mutants (runs bench-2 and bench-3), the constraints for the modes `func` and `shift`,
+and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains, clock
+gates, clock trees and an ECO round on the routed database.
 
-The power grid now has every supply wire above the rails on M8 or M9 (run grid-2). `make
-check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, and it fails on
-the 1.0 grid. On clean-1's layout the new grid passes the sign-off check `ir` (1.557% and 1.466%),
-and the flow's KLayout deck on the grid alone reports only the classes that sign-off counts as stock. A rebuild
-with its first form (12 stacks at every bank crossing) reached global route with no overflow, +11.5 ps
-of setup and +11.0 ps of hold, but its first detailed-routing pass took 1.7 times the router's CPU
-time of release 1.0 (run route-5), so the bank crossings now have 6 stacks. That form has not been
-routed.
+The current layout (run route-6) has every supply wire above the rails on M8 or M9, and the macros'
+setup and hold checks carry the 10% derate in both modes (run derate-1: 50 ps before, 55 ps after,
+at SS and FF). `make eco` rebuilt it from an empty build folder in 2 h 22 min, and with its views
+committed the sign-off run with `--record` printed SIGNOFF PASS with `signoff/pending` empty (run
+record-2). The project's own scripts passed on the same netlist and database: `scripts/xcheck.sh`
+(XCHECK PASS), `scripts/check_views.sh` (VIEWS PASS, 82 ports at each corner),
+`scripts/handshake.sh` (HANDSHAKE PASS, slot probe counts 256, 17 and 878),
+`scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all passed).
+`make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, and it
+fails on the 1.0 grid. The ECO round swapped no driver in route-6 and stays in the chain.
+
+Release 1.0 is signed off on the 1.0 grid: `make signoff` rebuilt every result from a clean clone of
+b80872c (run clean-1), the sign-off run with `--record` on its layout printed SIGNOFF PASS (run
+record-1), as did `signoff run --release` (run release-1).
 
 Open:
 
-- Release 1.1 is not made. Its rebuilt layout has not been signed off, its views and figures are not
-  committed, and `make signoff` from a clean clone of its commit has not run. `views/`,
-  `runs/signoff.csv` and the picture are still release 1.0's, so on the current commit the sign-off
-  checks rebuilt and record compare with the 1.0 layout.
+- Release 1.1 is not made: `make signoff` from a clean clone of c075e24 and `signoff run --release`
+  on its layout are still to finish (runs clean-2 and release-2).
 - The sign-off check `ir` cannot judge a placed database ("extraction found no routed net"), so the
-  grid was judged on copies of clean-1's routed database instead (run grid-2).
-- Detailed routing took 2 h 39 min in clean-1, against about 90 minutes wanted. The last 90 markers
-  of clean-1 (64 of them M6 spacing) lay in the middle of the crossbar (x 99.6 to 115.8 um), and 12
-  of the 64 were against the M7 links' stacks (run route-5). The router time of the current grid is
-  not known.
-- Hold at FF is +6.4 ps in release 1.0, at an SRAM pin, after the 15 ps hold margin on the global
-  route; the ECO round changes only threshold voltages and inserts no hold buffer. The new grid's
-  global route kept +11.0 ps.
+  grid was judged on copies of clean-1's routed database before the rebuild (run grid-2).
+- The late detailed-routing passes work on the M6 pads of the rail stacks: 25 of the 31 markers
+  left for pass 4 of route-6 were there, and that pass ran on about one core for 20 minutes.
+- The flow's final report, with both corners in one session, reads +2.5 ps of hold at FF on a path
+  from the input port `ln_ack_valid`, where sign-off reads nothing below +7.1 ps. The difference
+  was not traced.
 - Model cases C6 and C7 show no error with two release slots and stay listed misses (run model-2).
-- The bench run `+test=slot_check` reaches the three situations of review row H1, but only a probe
-  inside the RTL counted them, and it was not kept (run bench-2).
 - One control mutant survives (number 109 of the default draw, in the APB slave's request drop). It
   shortens the request pulse to one `pclk` period, which at the specified clocks changes only the wait
   states of a transfer that follows the previous one directly (3 instead of 4), within the specified 3
   to 6, so no port test can catch it (run mutant-1). `scripts/handshake.sh` binds a checker of the
   four-phase handshake into the RTL and catches it (run handshake-1), but the sign-off bench may only
   use ports and the mutation check simulates a flattened netlist, so it stays a survivor there.
-- The bench does not catch an APB slave that leaves its reset one edge late, and no fault was run
-  against the rule that a write performed just before a core reset has no effect after it (run
-  bench-2).
+- The H1 slot probe runs only in `scripts/handshake.sh`, outside the sign-off bench (run bench-3).
+- The interface specification does not say when a simulation without metastability gives 3 and when
+  4 wait states, so an APB slave that leaves its reset one edge late is caught only through the core
+  reset's edges (run bench-3).
 - Current density in the grid is not judged (review row J6), and no run moved the bump array or left
   a site out (row J4).
 - The one-site cell padding is set in the placement stages only. The clock-tree, repair and

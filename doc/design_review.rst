@@ -238,7 +238,8 @@ plan and the interface specification.
      - The limit of this level is the locked 2%, judged from the stated bump
        array. The integration notes state the array that the block expects
        and that a different feed shares the 2% between the levels.
-     - Sign-off ``ir`` of run record-1 (VDD 1.449%, VSS 1.219%)
+     - Sign-off ``ir`` of run record-1 (VDD 1.449%, VSS 1.219%), and of run
+       record-2 on the new grid (1.557%, 1.462%)
    * - G4
      - The middle banks of each column still meet data edge to data edge,
        with each ``rd_out[0]`` 0.038 um from the other bank's M4 obstruction.
@@ -331,8 +332,8 @@ plan and the interface specification.
      - The plan states the powers that sign-off draws (91.6 mW of macros
        against the requirements' 35.2 mW) and sizes the grid for them. The
        drop from the bumps is judged by the sign-off check ``ir``.
-     - Sign-off ``ir`` of run grid-2 on clean-1's layout (1.476% on VDD, 1.427%
-       on VSS) and of the rebuilt layout
+     - Sign-off ``ir`` of run record-2 on the rebuilt layout (1.557% on VDD,
+       1.462% on VSS)
    * - J2
      - The rail current was taken over 0.27 um of rows where a rail serves
        0.54 um, and the M8 metal per net was given as 0.27 um per 0.54 um where
@@ -347,7 +348,8 @@ plan and the interface specification.
      - major
      - A table of the grid's parts and the sign-off resistances is in the
        plan.
-     - Sign-off ``grid`` of run grid-2 (every pin and shape connected)
+     - Sign-off ``grid`` of runs grid-2 and record-2 (every pin and shape
+       connected)
    * - J4
      - The bump array is an assumption of the block, and a strip beside one
        edge of the die has no bump of one net.
@@ -355,8 +357,8 @@ plan and the interface specification.
      - The integration notes state the array relative to the outline. Trial A
        of run grid-2 failed in exactly those strips, and the mesh now runs on
        over the macros there.
-     - Sign-off ``ir`` of run grid-2. No run moved the array or left a site
-       out.
+     - Sign-off ``ir`` of run record-2. No run moved the array or left a
+       site out.
    * - J5
      - The bumps are ideal sources, so the die's grid, the bumps and the
        package are outside the 2%, and the share for the levels above is not
@@ -364,17 +366,17 @@ plan and the interface specification.
      - major
      - The integration notes give the block's drop and the share left for
        the levels above within 2%.
-     - Integration notes (figures of the rebuilt layout)
+     - Integration notes, with the figures of run record-2
    * - J6
      - The register files draw the most current from the smallest area, and a
        pin of the hold queue may reach only one or two crossings, so its M4
        pin carries the current for up to 5 um. Current density is not
        judged.
      - major
-     - None. The hold queue is the worst point of the VDD drop (10.33 mV
+     - None. The hold queue is the worst point of the VDD drop (10.9 mV
        against 14 mV). Current density is not a target of the requirements,
        and sign-off does not judge it.
-     - Sign-off ``ir`` of run grid-2
+     - Sign-off ``ir`` of run record-2
    * - J7
      - Macro stacks land at pin positions that differ from the M8 strap
        pitch, so straps and V8 arrays can end too close to them.
@@ -382,7 +384,7 @@ plan and the interface specification.
      - Straps stop 0.05 um short of any pad that they do not cover, and a new
        V8 array keeps 60 nm from cuts already there (trial F of run grid-2).
      - The flow's KLayout deck on the grid alone (run grid-2), and sign-off
-       ``drc`` of the rebuilt layout
+       ``drc`` of run record-2 (passes)
    * - J8
      - The stacks close tracks near every rail and, over the macros, walls of
        stacks under the M9 straps close M5 and M7.
@@ -390,5 +392,6 @@ plan and the interface specification.
      - A bank crossing gets 6 stacks in place of 12, since the first
        detailed-routing pass took 1.7 times the CPU time of the 1.0 grid
        (run route-5).
-     - Global route of grid F (run grid-2): M5 capacity 5.2% below the 1.0
-       grid's, M6 2.0% and M7 1.3%, and no overflow. Grid H is not routed.
+     - Global route of grid H (run route-6): M5 capacity 1.1% below the 1.0
+       grid's and M6 1.9%, M7 3.6% above it, and no overflow. Detailed routing
+       took 1 h 32 min to 0 violations.

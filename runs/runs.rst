@@ -345,3 +345,13 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,515 (+11,806 macros)
      - `route_6.rst`
+   * - release-2
+     - cbbf644 / c075e24, route-6's views and figures committed
+     - sign-off run with `--release` on route-6's layout (SIGNOFF PASS, 30 checks)
+     - +19.6
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,515 (+11,806 macros)
+     - `release_2.rst`

@@ -37,7 +37,7 @@ power and the IR drop on those views and the assumed per-macro figures, so the f
 | Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-2 |
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | record-2 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-2 |
-| Release bars (`--release`) | nothing open | see the release list | release-2 |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on route-6's layout | release-2 |
 | Rebuild and sign-off from a clean clone | one working session | 2 h 22 min to rebuild in route-6 (detailed routing 1 h 32 min); 4 h 29 min for the whole `make signoff` of release 1.0 | route-6, clean-1 |
 
 <img src="runs/route_6.png" width="320" alt="routed layout">
@@ -82,8 +82,8 @@ record-1), as did `signoff run --release` (run release-1).
 
 Open:
 
-- Release 1.1 is not made: `make signoff` from a clean clone of c075e24 and `signoff run --release`
-  on its layout are still to finish (runs clean-2 and release-2).
+- Release 1.1 is not made: `make signoff` from a clean clone of c075e24 has not finished (run
+  clean-2). `signoff run --release` passed on route-6's layout (run release-2).
 - The sign-off check `ir` cannot judge a placed database ("extraction found no routed net"), so the
   grid was judged on copies of clean-1's routed database before the rebuild (run grid-2).
 - The late detailed-routing passes work on the M6 pads of the rail stacks: 25 of the 31 markers

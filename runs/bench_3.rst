@@ -1,5 +1,5 @@
 bench-3: a probe of the release slots, the APB reset release and writes that meet a core reset
-=============================================================================================
+==============================================================================================
 
 Run bench-2 left three weaknesses of the verification open. The three situations of review row H1
 were counted only by a probe that was not kept, an APB slave that leaves its reset one ``pclk`` edge

@@ -1,5 +1,5 @@
 derate-1: the SRAM derate on the macros' setup and hold checks
-=============================================================
+==============================================================
 
 Both mode SDCs derated the three macro kinds with ``-cell_delay`` only. OpenSTA applies such a
 derate to the macros' arcs (clock to ``rd_out``) and leaves the setup and hold values of their

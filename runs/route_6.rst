@@ -1,11 +1,13 @@
 route-6: rebuild with grid H and the SRAM check derate
-=====================================================
+======================================================
 
 ``make eco`` rebuilt every result from the frozen RTL in an empty build folder, with grid H of run
 grid-2 (six single-cut stacks at each bank crossing, twelve at each register-file crossing) and the
 macro check derate of run derate-1 in both mode SDCs. The flow is otherwise that of release 1.0: four
-threads for every stage, eleven for the router. Nothing else ran on the machine during detailed
-routing.
+threads for every stage, eleven for the router. Bench and probe simulations on up to four further threads
+ran beside the clock tree, global route and the first detailed-routing passes, so the stage times
+are longer than on an idle machine. Run clean-2 repeated the rebuild with its detailed routing alone
+on the machine.
 
 Stages
 ------
@@ -57,32 +59,42 @@ Router time
    * - Pass
      - Clean-1 (1.0 grid)
      - Route-6 (grid H)
+     - Clean-2 (grid H, router alone)
    * - 0
      - 28.4 min (4 h 50 min of CPU), 17,629 markers
      - 19.0 min (3 h 13 min of CPU), 17,844 markers
+     - 13.3 min (2 h 15 min of CPU), 17,844 markers
    * - 1
      - 42.5 min (7 h 14 min of CPU), 2,314 markers
      - 25.6 min (4 h 22 min of CPU), 2,454 markers
+     - 18.4 min (3 h 8 min of CPU), 2,454 markers
    * - 2
      -
      - 14.9 min (2 h 23 min of CPU), 1,522 markers
+     - 12.3 min (1 h 58 min of CPU), 1,522 markers
    * - 3
      -
      - 8.3 min (1 h 13 min of CPU), 31 markers
+     - 6.8 min (1 h 0 min of CPU), 31 markers
    * - 4
      - 43 min, from 90 markers
      - 20.2 min (26 min of CPU), 2 markers
+     - 14.6 min (19 min of CPU), 2 markers
    * - 5 and 6
      -
      - 1.8 min, 0 markers
+     - 1.2 min, 0 markers
    * - whole detailed route
      - 2 h 43 min
      - 1 h 32 min
+     - 1 h 8 min
 
 Clean-1 ran on an earlier machine of the same kind, so only the markers and the split between
-passes compare directly. Here the early passes needed about 0.6 times clean-1's CPU time, where grid F
-had needed 1.7 times in route-5 on clean-1's machine. The cost that twelve stacks at a bank crossing
-added is therefore not seen with six, but both grids were not routed on one machine. Pass 4 again ran on about one core for 20 minutes.
+passes compare directly with it. Route-6 and clean-2 found the same markers in every pass, and
+clean-2, with the router alone on the machine, took 1 h 8 min. Its early passes needed about 0.45
+times clean-1's CPU time, where grid F had needed 1.7 times in route-5 on clean-1's machine. The cost
+that twelve stacks at a bank crossing added is therefore not seen with six, but the grids were not
+routed on one machine. Pass 4 ran on about one core in both runs, for 15 to 20 minutes.
 
 The 31 markers that pass 4 took were in ``5_2_route_drc.rpt-3.rpt``. 25 were M6 spacing or shorts
 and one M5 spacing, all on the pads of the VDD rail stacks under the M9 straps at x 107.5, 127.5 and

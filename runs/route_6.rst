@@ -247,6 +247,6 @@ and chains of 992 flops (chain 3 993) on ``clk`` and 89 on ``pclk``.
 Not checked
 -----------
 
-``make signoff`` has not run from a clean clone of the commit that holds these views, and ``signoff run
---release`` has not run on this layout. The router time of grid F and grid H was not measured on one
-machine.
+The router time of grid F and grid H was not measured on one machine. ``make signoff`` from a clean
+clone of the commit that holds these views is run clean-2, and ``signoff run --release`` on this layout
+is run release-2.

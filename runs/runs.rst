@@ -355,3 +355,14 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,515 (+11,806 macros)
      - `release_2.rst`
+   * - clean-2
+     - cbbf644 / c075e24, from a clean clone into an empty build folder
+     - ``make signoff``: rebuild (1 h 46 min), sign-off command (SIGNOFF PASS, 30 checks) and the
+       project's scripts, 2 h 9 min
+     - +19.6
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,515 (+11,806 macros)
+     - `clean_2.rst`

@@ -10,9 +10,10 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 
 ## Targets and results
 
-The layout figures come from the frozen RTL (commit cbbf644) and the layout of run route-6, whose
-views and figures are committed in c075e24: the full run of the sign-off command with `--record` on
-that layout printed SIGNOFF PASS (run record-2). 29 checks passed, and frozen, antenna, levels,
+The layout figures are those of release 1.1 (commit c075e24): the frozen RTL (commit cbbf644) and
+the layout of run route-6, whose views and figures that commit holds. The full run of the sign-off
+command with `--record` on that layout printed SIGNOFF PASS (run record-2), and `make signoff` from a
+clean clone of c075e24 rebuilt the same layout and printed SIGNOFF PASS inside it (run clean-2). 29 checks passed, and frozen, antenna, levels,
 faults and record (written by `--record`) do not apply. Timing through the SRAMs rests on their
 typical-only views with a 10% derate on their delays and on their setup and hold checks, and their
 power and the IR drop on those views and the assumed per-macro figures, so the figures marked
@@ -38,7 +39,7 @@ power and the IR drop on those views and the assumed per-macro figures, so the f
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | record-2 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-2 |
 | Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on route-6's layout | release-2 |
-| Rebuild and sign-off from a clean clone | one working session | 2 h 22 min to rebuild in route-6 (detailed routing 1 h 32 min); 4 h 29 min for the whole `make signoff` of release 1.0 | route-6, clean-1 |
+| Rebuild and sign-off from a clean clone | one working session | 2 h 9 min for release 1.1 (1 h 46 min rebuild with 1 h 8 min of detailed routing, 16 min sign-off command, 7 min scripts) | clean-2 |
 
 <img src="runs/route_6.png" width="320" alt="routed layout">
 
@@ -51,7 +52,7 @@ centre.
 | Release | Commit | What changed | Runs |
 |---|---|---|---|
 | 1.0 | f053797 | first signed-off layout from the frozen RTL | clean-1, record-1, release-1 |
-| 1.1 (in progress) | views and figures in c075e24 | power grid on M8 and M9 only, the SRAM derate on the macros' setup and hold checks, the APB reset checks, the H1 bench run and its probe, the counting model with the scanner, the model cases as patches, and an interface specification that states the wait bounds and edges | grid-2, derate-1, bench-2, bench-3, model-2, route-6, record-2 |
+| 1.1 | c075e24 | power grid on M8 and M9 only, the SRAM derate on the macros' setup and hold checks, the APB reset checks, the H1 bench run and its probe, the counting model with the scanner, the model cases as patches, and an interface specification that states the wait bounds and edges | grid-2, derate-1, bench-2, bench-3, model-2, route-6, record-2, clean-2, release-2 |
 
 ## What is closed and what is open
 
@@ -65,16 +66,19 @@ coverage and mutants (runs bench-2 and bench-3), the constraints for the modes `
 and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains, clock
 gates, clock trees and an ECO round on the routed database.
 
-The current layout (run route-6) has every supply wire above the rails on M8 or M9, and the macros'
-setup and hold checks carry the 10% derate in both modes (run derate-1: 50 ps before, 55 ps after,
-at SS and FF). `make eco` rebuilt it from an empty build folder in 2 h 22 min, and with its views
-committed the sign-off run with `--record` printed SIGNOFF PASS with `signoff/pending` empty (run
-record-2). The project's own scripts passed on the same netlist and database: `scripts/xcheck.sh`
-(XCHECK PASS), `scripts/check_views.sh` (VIEWS PASS, 82 ports at each corner),
-`scripts/handshake.sh` (HANDSHAKE PASS, slot probe counts 256, 17 and 878),
-`scripts/scan_shift.sh` through all nine chains (SCAN PASS) and `make check-floorplan` (all passed).
-`make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails and via pads, and it
-fails on the 1.0 grid. The ECO round swapped no driver in route-6 and stays in the chain.
+Release 1.1 (commit c075e24) is signed off. Its layout (run route-6) has every supply wire above the
+rails on M8 or M9, and the macros' setup and hold checks carry the 10% derate in both modes (run
+derate-1: 50 ps before, 55 ps after, at SS and FF). With route-6's views committed, the sign-off run
+with `--record` printed SIGNOFF PASS with `signoff/pending` empty (run record-2), and `make signoff`
+from a clean clone of c075e24 into an empty build folder rebuilt the same layout in 1 h 46 min,
+printed SIGNOFF PASS with 30 checks inside it, and passed the project's own scripts on the same
+netlist and database in 2 h 9 min (run clean-2): `scripts/xcheck.sh` (XCHECK PASS),
+`scripts/check_views.sh` (VIEWS PASS, 82 ports at each corner), `scripts/handshake.sh` (HANDSHAKE
+PASS, slot probe counts 256, 17 and 878), `scripts/scan_shift.sh` through all nine chains (SCAN PASS)
+and `make check-floorplan` (all passed). `signoff run --release` printed SIGNOFF PASS on route-6's
+layout (run release-2). `make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails
+and via pads, and it fails on the 1.0 grid. The ECO round swapped no driver in route-6 and stays in
+the chain.
 
 Release 1.0 is signed off on the 1.0 grid: `make signoff` rebuilt every result from a clean clone of
 b80872c (run clean-1), the sign-off run with `--record` on its layout printed SIGNOFF PASS (run
@@ -82,8 +86,6 @@ record-1), as did `signoff run --release` (run release-1).
 
 Open:
 
-- Release 1.1 is not made: `make signoff` from a clean clone of c075e24 has not finished (run
-  clean-2). `signoff run --release` passed on route-6's layout (run release-2).
 - The sign-off check `ir` cannot judge a placed database ("extraction found no routed net"), so the
   grid was judged on copies of clean-1's routed database before the rebuild (run grid-2).
 - The late detailed-routing passes work on the M6 pads of the rail stacks: 25 of the 31 markers
@@ -141,7 +143,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make handoff` | copies the ECO round's abstract and two timing models into `views/` for integration |
 | `make image-final` | picture of the ECO round's layout |
 | `make power-sources` | the bump feed points for the sign-off IR drop |
-| `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (about 4 h 20 min, run clean-1) |
+| `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (2 h 9 min, run clean-2) |
 | `make model` | the two Murphi models and the 16 model cases of `tests/cases/` (outside CI, about 16 minutes, run model-2) |
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |

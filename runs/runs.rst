@@ -366,3 +366,13 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,515 (+11,806 macros)
      - `clean_2.rst`
+   * - release-3
+     - cbbf644 / c075e24, in clean-2's clone
+     - sign-off run with `--release` on clean-2's layout (SIGNOFF PASS, 30 checks)
+     - +19.6
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,515 (+11,806 macros)
+     - `release_3.rst`

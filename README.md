@@ -38,7 +38,7 @@ power and the IR drop on those views and the assumed per-macro figures, so the f
 | Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-2 |
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | record-2 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-2 |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on route-6's layout | release-2 |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on clean-2's layout | release-3 |
 | Rebuild and sign-off from a clean clone | one working session | 2 h 9 min for release 1.1 (1 h 46 min rebuild with 1 h 8 min of detailed routing, 16 min sign-off command, 7 min scripts) | clean-2 |
 
 <img src="runs/route_6.png" width="320" alt="routed layout">
@@ -52,7 +52,7 @@ centre.
 | Release | Commit | What changed | Runs |
 |---|---|---|---|
 | 1.0 | f053797 | first signed-off layout from the frozen RTL | clean-1, record-1, release-1 |
-| 1.1 | c075e24 | power grid on M8 and M9 only, the SRAM derate on the macros' setup and hold checks, the APB reset checks, the H1 bench run and its probe, the counting model with the scanner, the model cases as patches, and an interface specification that states the wait bounds and edges | grid-2, derate-1, bench-2, bench-3, model-2, route-6, record-2, clean-2, release-2 |
+| 1.1 | c075e24 | power grid on M8 and M9 only, the SRAM derate on the macros' setup and hold checks, the APB reset checks, the H1 bench run and its probe, the counting model with the scanner, the model cases as patches, and an interface specification that states the wait bounds and edges | grid-2, derate-1, bench-2, bench-3, model-2, route-6, record-2, clean-2, release-3 |
 
 ## What is closed and what is open
 
@@ -75,8 +75,8 @@ printed SIGNOFF PASS with 30 checks inside it, and passed the project's own scri
 netlist and database in 2 h 9 min (run clean-2): `scripts/xcheck.sh` (XCHECK PASS),
 `scripts/check_views.sh` (VIEWS PASS, 82 ports at each corner), `scripts/handshake.sh` (HANDSHAKE
 PASS, slot probe counts 256, 17 and 878), `scripts/scan_shift.sh` through all nine chains (SCAN PASS)
-and `make check-floorplan` (all passed). `signoff run --release` printed SIGNOFF PASS on route-6's
-layout (run release-2). `make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails
+and `make check-floorplan` (all passed). `signoff run --release` printed SIGNOFF PASS on clean-2's
+layout (run release-3) and on route-6's (run release-2). `make check-floorplan` fails on any supply shape on M1 to M7 beyond the rails
 and via pads, and it fails on the 1.0 grid. The ECO round swapped no driver in route-6 and stays in
 the chain.
 

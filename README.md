@@ -13,8 +13,8 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 The layout figures are those of release 1.1 (commit c075e24): the frozen RTL (commit cbbf644) and
 the layout of run route-6, whose views and figures that commit holds. The full run of the sign-off
 command with `--record` on that layout printed SIGNOFF PASS (run record-2), and `make signoff` from a
-clean clone of c075e24 rebuilt the same layout and printed SIGNOFF PASS inside it (run clean-2). 29 checks passed, and frozen, antenna, levels,
-faults and record (written by `--record`) do not apply. Timing through the SRAMs rests on their
+clean clone of c075e24 rebuilt the same layout and printed SIGNOFF PASS inside it with 30 checks
+passed (run clean-2). Frozen, antenna, levels and faults do not apply. Timing through the SRAMs rests on their
 typical-only views with a 10% derate on their delays and on their setup and hold checks, and their
 power and the IR drop on those views and the assumed per-macro figures, so the figures marked
 (estimate) are estimates.

@@ -1565,6 +1565,76 @@ module avellino_rfa_tb;
         walk_end(2000);
     endtask
 
+    // Take exactly one completion: fn_cpl_ready is high at one edge only
+    task automatic take_one_completion(input int expected_tag, input string what);
+        int waited;
+        waited = 0;
+        while (!fn_cpl_valid) begin
+            @(core_sampled);
+            waited++;
+            if (waited > 100) begin
+                bench_fail($sformatf("%s: no completion offered after %0d edges", what, waited));
+            end
+        end
+        if (fn_cpl_tag != 8'(expected_tag)) begin
+            bench_fail($sformatf("%s: completion register holds tag %0d (op %0d), expected tag %0d", what, fn_cpl_tag, fn_cpl_op, expected_tag));
+        end
+        // The handshake is sampled before its edge, and the next sample shows what entered at it
+        cpl_force_low = 0;
+        @(core_sampled);
+        cpl_force_low = 1;
+        if (!tag_done[expected_tag]) begin
+            bench_fail($sformatf("%s: tag %0d was not taken at the one edge with fn_cpl_ready high", what, expected_tag));
+        end
+        @(core_sampled);
+    endtask
+
+    // With fn_cpl_ready held low, a release waits beside a reserved opcode after a completion
+    // of class first_class has entered the completion register. The register then takes the
+    // reserved opcode, and after it the release: the rotation starts after the class that
+    // entered last, and releases come after reserved opcodes.
+    task automatic rotation_after_error(input int first_class);
+        int first_tag;
+        int release_tag;
+        int error_tag;
+        int second_error_tag;
+        string first_name;
+        first_name = first_class == OP_RELEASE ? "release" : "WALK_END error";
+        cpl_force_low = 1;
+        if (first_class == OP_RELEASE) begin
+            first_tag = send_release(21, 1);
+        end else begin
+            first_tag = send_command(OP_WALK_END, 0, 0);
+        end
+        wait_tag_accepted(first_tag, 100);
+        wait_edges(12);
+        release_tag = send_release(22, 2);
+        wait_tag_accepted(release_tag, 100);
+        wait_edges(12);
+        error_tag = send_command(OP_RESERVED, 7, 3);
+        wait_tag_accepted(error_tag, 100);
+        wait_edges(4);
+        $display("edge %0d: %s completion held, a release and a reserved opcode waiting beside it", edge_count, first_name);
+        take_one_completion(first_tag, "first completion");
+        // After a release or an ACQUIRE/WALK_END completion, the reserved opcode comes before the release
+        if (!(fn_cpl_valid && fn_cpl_tag == 8'(error_tag))) begin
+            bench_fail($sformatf("completion rotation: tag %0d entered after the first completion, expected the reserved opcode's tag %0d", fn_cpl_tag, error_tag));
+        end
+        // With the reserved opcode passed on, a second one waits beside the release
+        second_error_tag = send_command(OP_RESERVED, 9, 0);
+        wait_tag_accepted(second_error_tag, 100);
+        wait_edges(4);
+        take_one_completion(error_tag, "reserved opcode");
+        // The reserved opcode entered last, so the release comes before the second reserved opcode
+        take_one_completion(release_tag, "release after a reserved opcode");
+        take_one_completion(second_error_tag, "second reserved opcode");
+        cpl_force_low = 0;
+        if (tag_err[first_tag] != (first_class != OP_RELEASE) || tag_err[release_tag] || !tag_err[error_tag] || !tag_err[second_error_tag]) begin
+            bench_fail("completion rotation: a completion has the wrong error flag");
+        end
+        wait_commands_idle(200);
+    endtask
+
     // Unexpected commands and the reserved opcode in every state
     task automatic test_commands();
         int tag_list[$];
@@ -1653,6 +1723,11 @@ module avellino_rfa_tb;
             apb_read(ADDR_CNT_ACQUIRE, data);
             apb_read(ADDR_CNT_RELEASE, data);
         end
+
+        // Completion rotation with fn_cpl_ready held low
+        $display("edge %0d: completion rotation after a release and after a WALK_END error", edge_count);
+        rotation_after_error(OP_RELEASE);
+        rotation_after_error(OP_WALK_END);
     endtask
 
     task automatic check_errors(ref int expected [int], input int limit);
@@ -2773,6 +2848,80 @@ module avellino_rfa_tb;
         wait_filter_idle(700);
     endtask
 
+    // Notices of the retired epoch held at the allocator across edge T of an ACQUIRE
+    // Lookup lanes flood one bank, so that the notices accepted up to the ACQUIRE's acceptance
+    // edge still wait for that bank at T. The DRAIN waits for their inserts, and lookups of
+    // their lines on the idle lane 3, presented from edge T + 1 and accepted once the readies
+    // rise, must hit.
+    // Each pair of rounds retires epoch 0 and then epoch 1 with the same flood and depth.
+    task automatic test_drain_held();
+        logic [39:0] lines[$];
+        bit          found;
+        int          bank;
+        int          tag;
+        int          floods;
+        int          depth;
+        watchdog_edges = edge_count + 8000;
+        power_on();
+        configure(rand40(), CTRL_FILTER_EN | CTRL_COUNT_EN);
+        clear_all_hit_flags();
+        for (int round = 0; round < 18; round++) begin
+            bank = rand_range(0, 15);
+            floods = 1 + (round / 2) % 3;
+            depth = 1 + (round / 6) % 3;
+            lines.delete();
+            for (int lane = 0; lane < floods; lane++) begin
+                lookup_stream_bank[lane] = bank;
+                lookup_stream_pct[lane] = 100;
+            end
+            wait_edges(12);
+            for (int j = 0; j < 2 * depth; j++) begin
+                lines.push_back(address_in_bank(bank));
+            end
+            // Up to two notices on each lane before the ACQUIRE, and one at its acceptance edge
+            for (int j = 0; j < 2 * (depth - 1); j++) begin
+                notice_queue[j % 2].push_back(lines[j]);
+            end
+            wait_edges(depth - 1);
+            notice_queue[0].push_back(lines[2 * depth - 2]);
+            notice_queue[1].push_back(lines[2 * depth - 1]);
+            tag = send_command(OP_ACQUIRE, 0, 0);
+            wait_tag_accepted(tag, 100);
+            for (int lane = 0; lane < 4; lane++) begin
+                lookup_stream_pct[lane] = 0;
+                lookup_stream_bank[lane] = -1;
+            end
+            if (notice_queue[0].size() > 0 || notice_queue[1].size() > 0 || notice_presented[0] || notice_presented[1]) begin
+                bench_fail($sformatf("round %0d: a notice was not accepted by the ACQUIRE's acceptance edge", round));
+            end
+            // A lookup at edge T may still miss, so the lane-3 lookups start one edge after it
+            wait_edges(1);
+            inval_log.delete();
+            lane_logging = 1;
+            foreach (lines[j]) begin
+                lookup_queue[3].push_back(lines[lines.size() - 1 - j]);
+            end
+            wait_tag(tag, 400, "ACQUIRE");
+            $display("edge %0d: round %0d, bank %0d, %0d lookup lanes on it, %0d notices per lane, epoch %0d retired, ACQUIRE taken %0d edges after its acceptance",
+                     edge_count, round, bank, floods, depth, !model.current_epoch, tag_done_edge[tag] - tag_accept_edge[tag]);
+            wait_inputs_taken(400);
+            wait_edges(40);
+            lane_logging = 0;
+            foreach (lines[j]) begin
+                found = 0;
+                foreach (inval_log[k]) begin
+                    found |= inval_log[k].lane == 3 && inval_log[k].addr == lines[j];
+                end
+                if (!found) begin
+                    bench_fail($sformatf("round %0d: line %h, noticed before the ACQUIRE, missed on lane 3 in the walk", round, lines[j]));
+                end
+            end
+            wait_lookups_done(400);
+            walk_end(600);
+            wait_filter_idle(700);
+        end
+    endtask
+
     initial begin
         #0.002;
         $display("test %s, clk period %.3f ns, pclk period %.1f ns", test_name, period_ns, PCLK_PERIOD_NS);
@@ -2788,6 +2937,7 @@ module avellino_rfa_tb;
                 test_epoch();
                 test_flush_order();
                 test_commands();
+                test_drain_held();
             end
             "sweep_hammer":  test_sweep_hammer();
             "seed_reset":    test_seed_reset();

@@ -1589,47 +1589,69 @@ module avellino_rfa_tb;
         @(core_sampled);
     endtask
 
-    // With fn_cpl_ready held low, a release waits beside a reserved opcode after a completion
-    // of class first_class has entered the completion register. The register then takes the
-    // reserved opcode, and after it the release: the rotation starts after the class that
-    // entered last, and releases come after reserved opcodes.
-    task automatic rotation_after_error(input int first_class);
+    // Completion classes of the rotation, in its order
+    localparam int CLASS_RELEASE = 0;
+    localparam int CLASS_EPOCH   = 1;
+    localparam int CLASS_ERROR   = 2;
+
+    function automatic string class_name(input int cls);
+        case (cls)
+            CLASS_RELEASE: return "release";
+            CLASS_EPOCH:   return "WALK_END error";
+            default:       return "reserved opcode";
+        endcase
+    endfunction
+
+    // A command whose completion is of the class; WALK_END in IDLE completes with an error
+    function automatic int send_class(input int cls, input int ctx);
+        case (cls)
+            CLASS_RELEASE: return send_release(ctx, 1);
+            CLASS_EPOCH:   return send_command(OP_WALK_END, ctx, 0);
+            default:       return send_command(OP_RESERVED, ctx, 3);
+        endcase
+    endfunction
+
+    // With fn_cpl_ready held low, a completion of first_class enters the completion register,
+    // and a release then waits beside a completion of rival_class. When the register is taken,
+    // the rotation starts after first_class, so of the two waiting the one whose class comes
+    // first in the order release, ACQUIRE and WALK_END, reserved opcode after first_class enters.
+    task automatic rotation_pair(input int first_class, input int rival_class);
         int first_tag;
         int release_tag;
-        int error_tag;
-        int second_error_tag;
-        string first_name;
-        first_name = first_class == OP_RELEASE ? "release" : "WALK_END error";
+        int rival_tag;
+        int waited;
+        bit release_first;
         cpl_force_low = 1;
-        if (first_class == OP_RELEASE) begin
-            first_tag = send_release(21, 1);
-        end else begin
-            first_tag = send_command(OP_WALK_END, 0, 0);
-        end
+        first_tag = send_class(first_class, 21);
         wait_tag_accepted(first_tag, 100);
-        wait_edges(12);
+        waited = 0;
+        while (!(fn_cpl_valid && fn_cpl_tag == 8'(first_tag))) begin
+            @(core_sampled);
+            waited++;
+            if (waited > 50) begin
+                bench_fail($sformatf("completion rotation: the %s did not enter the empty completion register", class_name(first_class)));
+            end
+        end
+        // The release passes its check and waits, marked done
         release_tag = send_release(22, 2);
         wait_tag_accepted(release_tag, 100);
         wait_edges(12);
-        error_tag = send_command(OP_RESERVED, 7, 3);
-        wait_tag_accepted(error_tag, 100);
+        rival_tag = send_class(rival_class, 23);
+        wait_tag_accepted(rival_tag, 100);
         wait_edges(4);
-        $display("edge %0d: %s completion held, a release and a reserved opcode waiting beside it", edge_count, first_name);
-        take_one_completion(first_tag, "first completion");
-        // After a release or an ACQUIRE/WALK_END completion, the reserved opcode comes before the release
-        if (!(fn_cpl_valid && fn_cpl_tag == 8'(error_tag))) begin
-            bench_fail($sformatf("completion rotation: tag %0d entered after the first completion, expected the reserved opcode's tag %0d", fn_cpl_tag, error_tag));
+        release_first = ((CLASS_RELEASE - first_class + 2) % 3) < ((rival_class - first_class + 2) % 3);
+        $display("edge %0d: %s in the completion register, a release and a %s waiting, the %s expected next",
+                 edge_count, class_name(first_class), class_name(rival_class), release_first ? "release" : class_name(rival_class));
+        take_one_completion(first_tag, $sformatf("%s in the register", class_name(first_class)));
+        if (release_first) begin
+            take_one_completion(release_tag, $sformatf("release after a %s, beside a %s", class_name(first_class), class_name(rival_class)));
+            take_one_completion(rival_tag, $sformatf("%s after the release", class_name(rival_class)));
+        end else begin
+            take_one_completion(rival_tag, $sformatf("%s after a %s, beside a release", class_name(rival_class), class_name(first_class)));
+            take_one_completion(release_tag, $sformatf("release after the %s", class_name(rival_class)));
         end
-        // With the reserved opcode passed on, a second one waits beside the release
-        second_error_tag = send_command(OP_RESERVED, 9, 0);
-        wait_tag_accepted(second_error_tag, 100);
-        wait_edges(4);
-        take_one_completion(error_tag, "reserved opcode");
-        // The reserved opcode entered last, so the release comes before the second reserved opcode
-        take_one_completion(release_tag, "release after a reserved opcode");
-        take_one_completion(second_error_tag, "second reserved opcode");
         cpl_force_low = 0;
-        if (tag_err[first_tag] != (first_class != OP_RELEASE) || tag_err[release_tag] || !tag_err[error_tag] || !tag_err[second_error_tag]) begin
+        if (tag_err[first_tag] != (first_class != CLASS_RELEASE) || tag_err[release_tag] || !tag_err[rival_tag]) begin
             bench_fail("completion rotation: a completion has the wrong error flag");
         end
         wait_commands_idle(200);
@@ -1724,10 +1746,14 @@ module avellino_rfa_tb;
             apb_read(ADDR_CNT_RELEASE, data);
         end
 
-        // Completion rotation with fn_cpl_ready held low
-        $display("edge %0d: completion rotation after a release and after a WALK_END error", edge_count);
-        rotation_after_error(OP_RELEASE);
-        rotation_after_error(OP_WALK_END);
+        // Completion rotation with fn_cpl_ready held low, after each class, the epoch control idle
+        $display("edge %0d: completion rotation after each class of completion", edge_count);
+        rotation_pair(CLASS_RELEASE, CLASS_ERROR);
+        rotation_pair(CLASS_RELEASE, CLASS_EPOCH);
+        rotation_pair(CLASS_EPOCH, CLASS_ERROR);
+        rotation_pair(CLASS_EPOCH, CLASS_EPOCH);
+        rotation_pair(CLASS_ERROR, CLASS_ERROR);
+        rotation_pair(CLASS_ERROR, CLASS_EPOCH);
     endtask
 
     task automatic check_errors(ref int expected [int], input int limit);

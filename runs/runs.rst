@@ -376,3 +376,15 @@ beside this file give the cause and the fix.
      - 0 (sign-off routing); drc passes
      - 8,515 (+11,806 macros)
      - `release_3.rst`
+   * - bench-4
+     - cbbf644 (bench of the repository at bcbc40b)
+     - DRAIN with notices still in their lanes, and the completion rotation after each class; 12 runs
+       pass, lines 100%, branches 100%, mutants 30 of 30 and 19 of 20; five one-line faults that the
+       bench of 18cc141 passed fail ``+test=epoch``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_4.rst`

@@ -14,7 +14,9 @@ The layout figures are those of release 1.1 (commit c075e24): the frozen RTL (co
 the layout of run route-6, whose views and figures that commit holds. The full run of the sign-off
 command with `--record` on that layout printed SIGNOFF PASS (run record-2), and `make signoff` from a
 clean clone of c075e24 rebuilt the same layout and printed SIGNOFF PASS inside it with 30 checks
-passed (run clean-2). Frozen, antenna, levels and faults do not apply. Timing through the SRAMs rests on their
+passed (run clean-2). The coverage and mutant figures are those of the bench of commit bcbc40b
+(run bench-4), which adds two checks to `+test=epoch` and changes no RTL. Frozen, antenna, levels
+and faults do not apply. Timing through the SRAMs rests on their
 typical-only views with a 10% derate on their delays and on their setup and hold checks, and their
 power and the IR drop on those views and the assumed per-macro figures, so the figures marked
 (estimate) are estimates.
@@ -36,8 +38,8 @@ power and the IR drop on those views and the assumed per-macro figures, so the f
 | Power at TT on the workload | none given | 110.6 mW with the release side at its duty limit (estimate) | record-2 |
 | Lookup latency, every bank | at most 8 cycles | 7 cycles (bench `+test=latency`) | record-2 |
 | Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-2 |
-| RTL coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | record-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | record-2 |
+| RTL coverage | 90% of lines and branches | 100% of lines, 100% of branches | bench-4 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | bench-4 |
 | Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on clean-2's layout | release-3 |
 | Rebuild and sign-off from a clean clone | one working session | 2 h 9 min for release 1.1 (1 h 46 min rebuild with 1 h 8 min of detailed routing, 16 min sign-off command, 7 min scripts) | clean-2 |
 
@@ -62,7 +64,7 @@ a review or a failing test.
 
 Closed: the specification and reference model, two Murphi models and their 16 cases (run model-2),
 the full-size RTL, its self-checking testbench with every APB transfer checked around the resets,
-coverage and mutants (runs bench-2 and bench-3), the constraints for the modes `func` and `shift`,
+coverage and mutants (runs bench-2, bench-3 and bench-4), the constraints for the modes `func` and `shift`,
 and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains, clock
 gates, clock trees and an ECO round on the routed database.
 
@@ -101,6 +103,9 @@ Open:
   four-phase handshake into the RTL and catches it (run handshake-1), but the sign-off bench may only
   use ports and the mutation check simulates a flattened netlist, so it stays a survivor there.
 - The H1 slot probe runs only in `scripts/handshake.sh`, outside the sign-off bench (run bench-3).
+- The DRAIN check at the end of `+test=epoch` catches a DRAIN that ends while a notice of the retired
+  epoch is still in its lane only in the rounds in which the allocator gives a lookup of that line the
+  bank before the notice: with two or three lookup lanes on the bank, never with one (run bench-4).
 - The interface specification does not say when a simulation without metastability gives 3 and when
   4 wait states, so an APB slave that leaves its reset one edge late is caught only through the core
   reset's edges (run bench-3).

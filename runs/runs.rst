@@ -388,3 +388,24 @@ beside this file give the cause and the fix.
      -
      -
      - `bench_4.rst`
+   * - clean-3
+     - cbbf644 / bcbc40b, from a clean clone into an empty build folder
+     - ``make signoff`` with the bench of bench-4: rebuild (2 h 36 min), sign-off command (SIGNOFF
+       PASS, 30 checks) and the project's scripts, 3 h 21 min on this session's machine
+     - +19.6
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,515 (+11,806 macros)
+     - `clean_3.rst`
+   * - release-4
+     - cbbf644 / bcbc40b, in clean-3's clone
+     - sign-off run with `--release` on clean-3's layout (SIGNOFF PASS, 30 checks)
+     - +19.6
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (sign-off routing); drc passes
+     - 8,515 (+11,806 macros)
+     - `release_4.rst`

@@ -10,12 +10,12 @@ cells and 19 SRAM macros: 16 filter banks (`fakeram_256x64`), two counting table
 
 ## Targets and results
 
-The layout figures are those of release 1.1 (commit c075e24): the frozen RTL (commit cbbf644) and
-the layout of run route-6, whose views and figures that commit holds. The full run of the sign-off
+The figures are those of release 1.2 (commit bcbc40b): the frozen RTL (commit cbbf644), the layout
+of run route-6, whose views and figures commit c075e24 (release 1.1) holds, and the bench of run
+bench-4, which adds two checks to `+test=epoch` and changes no RTL. The full run of the sign-off
 command with `--record` on that layout printed SIGNOFF PASS (run record-2), and `make signoff` from a
-clean clone of c075e24 rebuilt the same layout and printed SIGNOFF PASS inside it with 30 checks
-passed (run clean-2). The coverage and mutant figures are those of the bench of commit bcbc40b
-(run bench-4), which adds two checks to `+test=epoch` and changes no RTL. Frozen, antenna, levels
+clean clone of bcbc40b rebuilt the same layout and printed SIGNOFF PASS inside it with 30 checks
+passed (run clean-3), as it did from c075e24 with the bench before (run clean-2). Frozen, antenna, levels
 and faults do not apply. Timing through the SRAMs rests on their
 typical-only views with a 10% derate on their delays and on their setup and hold checks, and their
 power and the IR drop on those views and the assumed per-macro figures, so the figures marked
@@ -40,8 +40,8 @@ power and the IR drop on those views and the assumed per-macro figures, so the f
 | Sustained lookup rate | at least 3.6 per cycle | 3.978 per cycle, with the release side running beside the lookups (bench `+test=workload`) | record-2 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 100% of branches | bench-4 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 109) | bench-4 |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on clean-2's layout | release-3 |
-| Rebuild and sign-off from a clean clone | one working session | 2 h 9 min for release 1.1 (1 h 46 min rebuild with 1 h 8 min of detailed routing, 16 min sign-off command, 7 min scripts) | clean-2 |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks, on clean-3's layout | release-4 |
+| Rebuild and sign-off from a clean clone | one working session | 3 h 21 min for release 1.2 on this session's machine (2 h 36 min rebuild with 1 h 40 min of detailed routing, 30 min sign-off command, 16 min scripts); 2 h 9 min for release 1.1 on an earlier machine | clean-3, clean-2 |
 
 <img src="runs/route_6.png" width="320" alt="routed layout">
 
@@ -55,6 +55,7 @@ centre.
 |---|---|---|---|
 | 1.0 | f053797 | first signed-off layout from the frozen RTL | clean-1, record-1, release-1 |
 | 1.1 | c075e24 | power grid on M8 and M9 only, the SRAM derate on the macros' setup and hold checks, the APB reset checks, the H1 bench run and its probe, the counting model with the scanner, the model cases as patches, and an interface specification that states the wait bounds and edges | grid-2, derate-1, bench-2, bench-3, model-2, route-6, record-2, clean-2, release-3 |
+| 1.2 | bcbc40b | bench checks of the DRAIN with notices still in their lanes and of the completion rotation after each class; RTL and layout those of 1.1 | bench-4, clean-3, release-4 |
 
 ## What is closed and what is open
 
@@ -67,6 +68,13 @@ the full-size RTL, its self-checking testbench with every APB transfer checked a
 coverage and mutants (runs bench-2, bench-3 and bench-4), the constraints for the modes `func` and `shift`,
 and the flow from synthesis to the routed, filled and streamed layout with scan flops, chains, clock
 gates, clock trees and an ECO round on the routed database.
+
+Release 1.2 (commit bcbc40b) is release 1.1 with the bench of run bench-4, whose DRAIN and
+completion rotation checks catch five one-line faults that the bench before passed. `make signoff`
+from a clean clone of bcbc40b into an empty build folder rebuilt route-6's layout with the same
+markers in every routing pass and the same figures, printed SIGNOFF PASS with 30 checks inside it
+(gatesim running the new bench on both netlists), and passed the project's own scripts, in 3 h 21 min
+(run clean-3). `signoff run --release` printed SIGNOFF PASS on that layout (run release-4).
 
 Release 1.1 (commit c075e24) is signed off. Its layout (run route-6) has every supply wire above the
 rails on M8 or M9, and the macros' setup and hold checks carry the 10% derate in both modes (run
@@ -148,7 +156,7 @@ floorplan and scan target check (`make check-floorplan`). Other targets:
 | `make handoff` | copies the ECO round's abstract and two timing models into `views/` for integration |
 | `make image-final` | picture of the ECO round's layout |
 | `make power-sources` | the bump feed points for the sign-off IR drop |
-| `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (2 h 9 min, run clean-2) |
+| `make signoff` | every result from a clean checkout, the sign-off command and the project's own checks (3 h 21 min in run clean-3, 2 h 9 min in run clean-2 on an earlier machine) |
 | `make model` | the two Murphi models and the 16 model cases of `tests/cases/` (outside CI, about 16 minutes, run model-2) |
 | `scripts/xcheck.sh NETLIST` | four-state Icarus run: no control output unknown after reset |
 | `scripts/scan_shift.sh NETLIST` | shifts a pattern through every scan chain of a scan netlist |
